@@ -1,0 +1,341 @@
+Argyle-NCS plan
+===============
+
+Argyle-NCS holds the above-row context and the loop-filter lines for frames up
+to 8,192 pixels wide (1,024 columns of 8 pixels), between four tile decoders
+on the north side and the loop-filter engine on the south side. It is built in
+ASAP7 as one top level, ``ncs_top``, with eight identical hardened bank
+partitions, ``ncs_bank``, instantiated as ``u_bank0`` to ``u_bank7``. What is
+seen at the ports is specified in the interface note. This note is the
+specification of the inside, the floorplan and the clocking.
+
+Eight banks for four ports is the banking factor of two that the P2012 paper
+describes (section III, Architecture) to keep conflicts rare.
+
+Pipeline
+--------
+
+An uncontended read takes 8 cycles, against the limit of 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+     - register at the end of the cycle
+     - where
+   * - 0
+     - handshake
+     - port input buffer (2 entries)
+     - north band, at the port
+   * - 1
+     - bank decode, frame and op checks, credit check, tag
+     - request station
+     - north band, at the port
+   * - 2
+     - broadcast hop, up to 720 um
+     - bank queue entry
+     - bank
+   * - 3
+     - round-robin grant, SRAM address (stage A)
+     - SRAM input, stage R register, return report
+     - bank
+   * - 4
+     - SRAM read, forwarding, merge (stage R)
+     - response FIFO or write register; return grant
+     - bank; return arbiter in the band
+   * - 5
+     - grant reaches the bank
+     - bank output register
+     - bank
+   * - 6
+     - short hop
+     - return station
+     - north band, above the bank
+   * - 7
+     - port collection hop, up to 720 um
+     - port output register
+     - north band, at the port
+   * - 8
+     - ``tileP_rsp_valid`` high
+     -
+     - port
+
+The two stations carry the long wires. Requests to different banks may reach
+them after different waits, but the return path has one length for every bank,
+so the return arbiter's rule of one response per port per cycle holds at the
+port.
+
+Bank partition
+--------------
+
+The bank holds every eighth column: 128 local columns. Its ports, all on the
+north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; synchronous reset from the top's reset pipeline
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan; four chains
+   * - ``reqQ_valid`` (Q = 0 to 3)
+     - in
+     - 1
+     - port Q writes a request into its queue in this cycle
+   * - ``reqQ_data``
+     - in
+     - 164
+     - the bank request, format below
+   * - ``credit``
+     - out
+     - 4
+     - bit Q pulses for one cycle when an entry of queue Q is taken
+   * - ``conflict``
+     - out
+     - 1
+     - pulses when two or more heads were eligible and one was granted
+   * - ``ret_valid``
+     - out
+     - 2
+     - the two oldest responses exist (bit 0 the oldest)
+   * - ``ret_port0``, ``ret_port1``
+     - out
+     - 2, 2
+     - their ports
+   * - ``ret_grant``
+     - in
+     - 1
+     - the return arbiter takes the oldest response in this cycle
+   * - ``rsp_valid``
+     - out
+     - 1
+     - the output register holds a response in this cycle
+   * - ``rsp_port``, ``rsp_edge``, ``rsp_tag``, ``rsp_data``
+     - out
+     - 2, 1, 8, 128
+     - the response
+
+Every output is driven by a register. Every input goes to registers or to the
+SRAMs' pins after at most the arbiter's logic.
+
+Bank request, 164 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 163:162
+     - op: 0 read, 1 masked update, 2 edge read, 3 void read
+   * - 161
+     - space
+   * - 160:159
+     - word
+   * - 158:152
+     - local column (column / 8)
+   * - 151:144
+     - tag
+   * - 143:128
+     - mask
+   * - 127:0
+     - data
+
+An edge read is a context read whose response carries the edge flag. A void
+read touches no memory and returns zero data.
+
+Memories and resources
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - macros
+     - words
+     - address
+   * - context
+     - two ``fakeram7_128x64`` side by side, behind ``ncs_sram_ctx``
+     - 128 of 128 bits
+     - local column
+   * - line 0
+     - one ``fakeram_256x128``, behind ``ncs_sram_line``
+     - line words 0 and 2
+     - ``{local column, word[1]}``
+   * - line 1
+     - one ``fakeram_256x128``, behind ``ncs_sram_line``
+     - line words 1 and 3
+     - ``{local column, word[1]}``
+
+A void read uses no resource. The four line words of a column alternate
+between the two line macros. The kit's model of ``fakeram_256x128`` ORs write
+data into the stored word and its ``fakeram7_128x64`` is an empty stub, so the
+project's own plain-write models stand for both (``sim/``). The macro reads
+the old word when it reads and writes one address in one cycle. Its read data
+is valid only in the cycle after a read.
+
+Queues
+~~~~~~
+
+One FIFO per port of ``QUEUE_DEPTH`` entries of 164 bits (package parameter,
+4 in this build, 2 to 6 accepted). Each entry is written from the input pins
+through its own clock gate. The top never writes a full queue, because of its
+credits. A queue entry is taken when its head is granted, and the credit bit
+of that port pulses in the next cycle.
+
+Arbiter
+~~~~~~~
+
+Each cycle the arbiter grants at most one queue head. A head is eligible when:
+
+- its resource is free: no update granted two cycles earlier to the same
+  resource is in its write stage W now;
+- for a read (read, edge or void), a response slot is free: the response FIFO
+  entries plus the read in stage R number at most three;
+- it is not held back by the pointer rule below.
+
+Grants follow a round-robin pointer over the four queues. After a grant the
+pointer moves to the queue after the granted one.
+
+The pointer rule keeps a blocked head from being passed forever. When the head
+at the pointer is valid but not eligible, the pointer stays on it, and:
+
+- if its resource is busy, no other head of that resource is granted;
+- if it is a read without a free slot, no other read is granted.
+
+Heads of other resources (for the slot rule, updates) are still granted in
+their round-robin order after the pointer. A busy resource frees within two
+cycles, because no new update of it is granted meanwhile, and a slot frees
+within the time that the return arbiter takes to serve one response. So a
+head at the pointer waits at most that long, and each head waits for at most
+three other heads. This is the read slot pointer of the design review (R6),
+extended to a busy SRAM (second review, case 1).
+
+``conflict`` pulses in the cycle after a grant when two or more heads were
+eligible in the grant cycle.
+
+Tag bound: a response FIFO entry waits at most 8 cycles for the return
+arbiter, so a slot frees at least every 8 cycles while the FIFO is full. A
+head therefore waits at most four turns of up to 10 cycles, an entry behind
+three others at most 4 x 40 cycles, and then at most 4 x 8 cycles in the
+FIFO and 8 cycles of pipeline: 200 cycles, under the 256 that a port needs to
+reuse a tag.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+Three stages: A presents the address, R takes the SRAM data, W writes.
+
+- A (cycle 3): the granted head drives its resource's address, chip enable and
+  write enable low. Its fields go into the stage R register.
+- R (cycle 4): the SRAM data arrives. If the write register holds an update
+  of the same resource and address in W this cycle, its word replaces the
+  SRAM data (forwarding). A read writes the response FIFO with ``{port, edge,
+  tag, data}``, zero data for a void read. An update merges its data under its
+  byte mask into the word and loads the write register with resource, address
+  and word.
+- W (cycle 5): the write register drives its resource with write enable high.
+
+An update holds its resource in A and W. Stage R is free for another access,
+which reads the stale word when it hits the word in W, and forwarding corrects
+it. One write register is enough, because only one access is granted per
+cycle. Back-to-back updates of one word therefore chain through the write
+register with no lost byte.
+
+Response FIFO and return
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response FIFO has four entries of ``{port, edge, tag, data}`` in grant
+order. The return report is a register written every cycle with the two oldest
+responses, counting a read that will be in R in the next cycle as the youngest
+possible entry: ``ret_valid`` and the ports ``ret_port0`` and ``ret_port1``.
+When ``ret_grant`` is high the bank moves the oldest FIFO entry into its output
+register (``rsp_valid`` high in the next cycle). ``ret_grant`` is never high
+for an empty FIFO.
+
+Top units
+---------
+
+Tile port (four)
+~~~~~~~~~~~~~~~~
+
+- Input buffer of two entries. ``ready`` is a register: high when at most one
+  entry will be held after this cycle.
+- Head decode: bank ``column % 8`` (for an edge snapshot, of ``TILE_BOUND_P``),
+  frame check, op check, credit check, edge buffer check. The head moves to
+  the request station when its bank has a credit and, for an edge snapshot at
+  ports 0 to 2, a buffer is free. An out-of-frame update or a reserved op is
+  dropped from the head with its error bit and no credit.
+- Tag counter: counts accepted requests.
+- Credit counters, one per bank, from ``QUEUE_DEPTH`` down; the bank's
+  ``credit[p]`` pulse adds one.
+- Request station: one 164-bit bus past all eight banks, with one valid per
+  bank.
+- Output register: ``{tag, data}`` and the edge flag from the collection bus.
+
+Return path
+~~~~~~~~~~~
+
+The central return arbiter stands at the middle of the north band. For each
+port it grants, round robin, one bank whose head response is for that port.
+A bank granted in the previous cycle reports a head that is leaving, so for
+that bank the arbiter takes the second entry as the head (design review R1).
+Each bank can therefore return one response per cycle, and each port receives
+at most one per cycle. The grant is registered, reaches the bank in the next
+cycle, and the bank's output register, the return station above it and the
+port's AND-OR collection bus follow. The response's own port field selects
+the bus, so the data path has no arbiter.
+
+Tile-edge unit
+~~~~~~~~~~~~~~
+
+Two 128-bit buffers per boundary, each free, reserved (with the tag) or full.
+A buffer is reserved when port k sends an edge snapshot to its station, filled
+when the response with the reserved tag reaches port k's output, and freed by
+``edgeK_ack``. Buffers are reserved and presented in turn.
+
+Register block
+~~~~~~~~~~~~~~
+
+The register block runs on ``reg_clk`` at the west end. The configuration
+(``FRAME_COLUMNS`` and four ``TILE_BOUND_T``, 51 bits) and the status
+accesses cross to ``clk`` over one request and acknowledge toggle pair, with
+two-flop synchronizers and data held while a toggle is outstanding. Each
+transfer carries a kind (configuration, status read, status write), the
+status address and write data, and the whole configuration. The core answers
+a status read with data held until its acknowledge toggle has been seen.
+
+- A configuration write updates the register, starts a configuration transfer
+  and acknowledges when that transfer's toggle comes back (second review,
+  case 3).
+- A status access starts a transfer of its own and acknowledges when it comes
+  back.
+- When either reset ends, a configuration transfer is sent before anything
+  else, and the core keeps the tile ports' ``ready`` low until it is taken
+  (design review R3).
+- The register domain sees the synchronized core reset. While it is seen the
+  register side returns its toggle to zero, keeps an unfinished status access
+  pending, and issues it again after the resend (second review, case 2). The
+  core side does the same on the synchronized register reset.
+
+Conflict counters and the error bits live in the core domain.
+
+Reset and clock
+~~~~~~~~~~~~~~~
+
+One reset synchronizer per domain (two flip-flops behind ``ncs_sync``). The
+synchronized core reset is stretched to 64 cycles and reaches the ports, the
+return path, the edge unit and every bank through three register stages, the
+same depth everywhere, so that no credit returns to a counter that was already
+reset (design review R5). In test mode both internal resets follow the reset
+ports directly. Clock gates are ``ncs_clock_gate`` (ASAP7 ``ICGx1`` with its
+test enable on ``scan_en``). All registers use synchronous resets, since the
+ASAP7 scan flip-flops have no asynchronous reset.

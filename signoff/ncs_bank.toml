@@ -1,0 +1,29 @@
+include = "signoff/ncs_bank.limits.toml"
+design = "designs/ncs_bank.json"
+
+[files]
+synth = "build/ncs_bank/1_synth.v"
+odb = "build/ncs_bank/6_final.odb"
+gds = "build/ncs_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncs_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncs_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
