@@ -189,7 +189,7 @@ update holds its memory for two cycles (read and write), so back-to-back
 updates to one memory of one bank run at one every two cycles, while requests
 to the other two memories of that bank fill the gaps.
 
-Each port holds ``QUEUE_DEPTH`` credits per bank (4 in this build). A request
+Each port holds ``QUEUE_DEPTH`` credits per bank (6 in this build). A request
 whose bank has no credit waits at the head of the port and stops the port's
 later requests. A credit comes back four cycles after it was used, when the
 bank takes the request from its queue, so one port can stream to one bank at

@@ -186,7 +186,7 @@ Queues
 ~~~~~~
 
 One FIFO per port of ``QUEUE_DEPTH`` entries of 164 bits (package parameter,
-4 in this build, 2 to 6 accepted). Each entry is written from the input pins
+6 in this build, 2 to 6 accepted). Each entry is written from the input pins
 through its own clock gate. The top never writes a full queue, because of its
 credits. A queue entry is taken when its head is granted, and the credit bit
 of that port pulses in the next cycle.
@@ -223,11 +223,13 @@ extended to a busy SRAM (second review, case 1).
 eligible in the grant cycle.
 
 Tag bound: a response FIFO entry waits at most 8 cycles for the return
-arbiter, so a slot frees at least every 8 cycles while the FIFO is full. A
-head therefore waits at most four turns of up to 10 cycles, an entry behind
-three others at most 4 x 40 cycles, and then at most 4 x 8 cycles in the
-FIFO and 8 cycles of pipeline: 200 cycles, under the 256 that a port needs to
-reuse a tag.
+arbiter, because it round-robins over eight banks for each port. While slots
+are short they free at least every 8 cycles, and the held pointer hands them
+to the four queues in turn, so a queue head is granted within 4 x 8 = 32
+cycles. A read behind ``QUEUE_DEPTH`` - 1 others in its queue is granted
+within 6 x 32 = 192 cycles at depth 6, then waits at most 4 x 8 cycles in the
+FIFO and 8 cycles of pipeline: 232 cycles, under the 256 requests that its
+port would have to accept to reuse the tag.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
@@ -339,3 +341,136 @@ reset (design review R5). In test mode both internal resets follow the reset
 ports directly. Clock gates are ``ncs_clock_gate`` (ASAP7 ``ICGx1`` with its
 test enable on ``scan_en``). All registers use synchronous resets, since the
 ASAP7 scan flip-flops have no asynchronous reset.
+
+Floorplan
+---------
+
+The store is a strip fixed between the tile decoders (north) and the
+loop-filter engine (south). From north to south it holds a band of top logic,
+one row of the eight partitions and a thin south margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - bank macros
+     - 3,531 um2
+     - two 16.72 x 21.6 um and two 16.72 x 84 um
+   * - bank cells
+     - about 2,700 um2
+     - 20,000 cells, of which about 4,000 scan flip-flops at 0.36 um2
+   * - partition
+     - about 100 x 115 um
+     - (macros + cells) / 0.54
+   * - channels
+     - 12 um
+     - the specification's maximum, used for the supply straps and the bank taps of the clock
+   * - row of partitions
+     - 884 um
+     - 8 x 100 + 7 x 12
+   * - north band
+     - 15 um
+     - top logic of about 16,000 cells (about 2,500 um2) at under 25% of the band, so that the band's tracks stay free for the buses
+   * - die
+     - about 900 x 140 um
+     - 884 um plus the west end, 15 + 115 + 10 um tall; 6.4 to 1
+
+The measured figures of each build are in the run records, and the outline is
+set from them at RTL freeze.
+
+Each partition stands on the same vertical grid, so one abstract serves all
+eight. Inside a bank the two line macros stand against the south edge, one on
+each side, with a context macro above each. Their pins face the centre (the
+west column is mirrored), and the standard cells fill the centre, the queues
+near the north edge and the read-modify-write logic between the macro
+columns.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+   * - top, north
+     - 4 x (1 + 160 + 1 + 1 + 136) tile pins over their banks, three ``tileK_edge_free`` flags and ``clk`` at the centre: 1,200
+     - M5, M7
+   * - top, south
+     - 3 x (1 + 128 + 1) edge pins under each boundary: 390
+     - M5, M7
+   * - top, west
+     - ``reg_clk``, ``reg_rst_n``, ``rst_n``, 83 register pins, ``scan_en``, ``test_mode``, 16 scan pins: 104
+     - M4, M6
+   * - bank, north
+     - 4 x 165 request, 1 grant, 6 report, 140 response, 4 credit, 1 conflict, ``clk``, ``rst_n``, ``scan_en``, 8 scan: 823
+     - M5, M3
+
+A bank's 823 pins at two M5 tracks (0.096 um) take 79 um of its 100 um edge.
+
+Wires
+~~~~~
+
+At the busiest point, between banks 3 and 4, the strip carries 4 x 172
+request wires (164 bits and eight valids), 4 x 138 collection wires, 32
+credit wires, 56 report and grant wires and the flags: about 1,330 east-west
+wires. M6 over the partitions gives 115 / 0.064 = 1,800 tracks, and M4 and M6
+in the band about 540 more, so about 2,300 tracks carry 1,330 wires. The
+partitions use M1 to M5 only, so M6 over them is free.
+
+The longest hop is from tile port 0, centred at about 106 um, to bank 7,
+centred at about 834 um: about 730 um. At 0.5 to 0.65 ps/um on M6 with LVT
+repeaters it takes up to 475 ps, which leaves room in one 943 ps cycle for
+the launching register, the receiving gate, 30 ps of uncertainty and 5% OCV.
+The return arbiter at the centre of the band is at most about 420 um from a
+bank.
+
+Clocking
+--------
+
+``clk`` enters at the north centre and runs east and west on a trunk in the
+band. Its taps drive each bank's ``clk`` pin and the top's leaf groups, with
+the top's leaves balanced to the banks' own insertion delay, so that the hops
+between band and bank see little skew. ``reg_clk`` enters at the west edge and
+clocks only the register block there. In the ``shift`` mode both clocks run at
+10 ns with ``scan_en`` high.
+
+Inside a bank, the SRAMs' clock pins hang on the register tree, not on a
+macro tree of their own, so that the SRAM's read data and the stage R
+registers share their clock.
+
+Power
+-----
+
+The static IR drop limit of 3% is split 1% in a bank and 2% at the top,
+because the drops add. A bank's grid runs on M1, M2 and M5 with M5 pins. The
+top's mesh runs on M8 and M9, fed at bump sites, with stacked vias to the
+banks' M5. Macro power is taken as the specification gives it: 2.0 mW for each
+256x128 macro and 0.8 mW for each 128x64 macro.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - uncontended read
+     - 8 cycles, limit 9
+   * - long hop, register to register
+     - about 730 um on M6 with LVT repeaters in one cycle
+   * - SRAM read to write register or FIFO
+     - 218 ps clock to output (240 ps with the 10% derate of a typical-only view), about 400 ps left for forwarding, merge and wire
+   * - bank ports
+     - one set of input and output delays that holds at all eight positions, from the budget script
+   * - cells
+     - 20,000 per bank and 16,000 for the top's own logic, set by ``QUEUE_DEPTH`` after the first synthesis
+   * - sustained workload
+     - 3.2 accesses per cycle at 4 entries, half masked updates
+
+The SRAM figures rest on the kit's typical-only view of the fakeram macros and
+are estimates.

@@ -2,7 +2,7 @@
 package ncs_pkg;
 
   // SIZES
-  parameter int QUEUE_DEPTH = 4;          // bank queue entries per tile port, 2 to 6
+  parameter int QUEUE_DEPTH = 6;          // bank queue entries per tile port, 2 to 6
   parameter int PORTS = 4;
   parameter int BANKS = 8;
   parameter int BOUNDARIES = 3;

@@ -1,0 +1,25 @@
+# Argyle-NCS build, checks and hand-off views
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+export TMPDIR := /tmp
+
+.PHONY: all check model signoff-early bench clean-signoff
+
+all: check
+
+include flow/flow.mk
+
+# PROTOCOL MODELS
+model:
+	$(MAKE) -C model/murphi
+
+# FUNCTION
+bench:
+	signoff run signoff/ncs_top.toml --only lock,design,bench --out $(BUILD)/signoff/top_function
+	signoff run signoff/ncs_bank.toml --only lock,design,bench --out $(BUILD)/signoff/bank_function
+
+# CI
+check:
+	python3 scripts/ci_check.py --threads $(THREADS)
