@@ -30,8 +30,12 @@ Clocks and resets
      - in
      - register reset, active low, asynchronous to ``reg_clk``
 
-Both resets are synchronized into their own domain by two flip-flops. Inside,
-every register has a synchronous reset. The synchronized core reset is
+Both resets are synchronized into their own domain by two flip-flops. A reset
+pulse must cover at least one rising edge of its clock. The domain is in reset
+from the third rising edge of its clock after the reset port falls until the
+stretch below has run out. Inside, every control register has a synchronous
+reset (the held read data of the register handshake has none, so that a core
+reset cannot change it while the register side samples it). The synchronized core reset is
 stretched to 64 ``clk`` cycles and the register reset to 8 ``reg_clk`` cycles,
 so that each domain sees the other's reset, clears its half of the register
 handshake and lets that clear come back before the reset ends. This holds for
