@@ -160,9 +160,14 @@ out-of-frame update and a reserved op use up a tag and return nothing, so the
 decoder can predict every tag. Each accepted read and edge snapshot returns
 exactly one response, with its tag in ``tileP_rsp_data[135:128]``.
 
-The store returns every response within 256 cycles of its acceptance, so no
-two outstanding reads of one port ever carry the same tag (the bound is
-derived in the plan, under the bank arbiter).
+No two outstanding reads of one port ever carry the same tag. A read leaves
+the port's head once its bank has a credit (and, for a snapshot, a buffer is
+free), and its response returns within 232 cycles after that (the bound is
+derived in the plan, under the bank arbiter). While the head waits, the port
+accepts at most one more request, so fewer than 256 requests are accepted
+while any read is outstanding. A snapshot that waits for ``edgeK_ack`` can
+therefore make the time from acceptance to response as long as the engine
+takes, but never reuses a tag.
 
 Order
 ~~~~~
