@@ -1,0 +1,348 @@
+Argyle-NCS verification
+=======================
+
+We verify the store at its ports with one self-checking testbench,
+``tb/ncs_tb.sv`` (module ``ncs_tb``), against a reference model in Python,
+``model/ncs_model.py``. Both are written from the interface specification
+(Argyle-NCS interface) and, for latency and arbitration, from the plan
+(Argyle-NCS plan, sections Pipeline and Arbiter), without reference to the
+RTL. The bench instantiates ``ncs_top`` once as ``dut`` with no parameter
+override, drives every input and checks every output but ``scan_out``. The
+same bench tests the bank partition where it stands (``dut.u_bank0`` to
+``dut.u_bank7``), so ``designs/ncs_bank.json`` names it with the rest of the
+RTL.
+
+Reference model
+---------------
+
+``Store`` in the model holds what the ports can see: the context and line
+words of every bank, a known-byte mask per word, the configuration, the tag
+counter of each port, ``ERROR``, the grants that bound each ``CONFLICT_B``,
+and the snapshots held at each boundary. It applies requests in the order in
+which a case issues them, which is each port's own order. Between two drains
+the order of different ports is free, so:
+
+- a read leaves out of its check every byte that another port updates before
+  the next drain,
+- a byte that two ports write with different values in one interval becomes
+  unknown, and only a later write makes it known again,
+- a core reset makes every byte of the updates since the last drain unknown,
+  because each of them may or may not have been performed,
+- while a configuration write is waiting for its ``reg_ack`` (or a register
+  reset is waiting to be seen), the frame check may use either value, and a
+  request whose outcome depends on it is not checked.
+
+Words that were never written are unknown too, so a run never depends on the
+power-up contents of the macros.
+
+``CONFLICT_B`` is exact only where the count follows from the ports: zero for
+a bank that only one port has used since the last clear, and ``k - 1`` when
+``k`` ports send one read each to an idle bank in the same cycle. Elsewhere it
+must lie between a floor that the case states and the number of grants.
+
+Case files
+----------
+
+``python3 model/make_cases.py`` runs each case through the model and writes
+``tests/cases/NAME.hex``, one file per run and one per random seed. The files
+are committed. Each line is one command of 384 bits (command, unit, byte care
+mask, two arguments, a 160-bit request and 128 bits of data) that the bench
+reads with ``$readmemh``. A request line carries the model's expected word
+and care mask, the bank whose order it belongs to, and an optional latency
+limit. The first lines of every file carry the timing rules below, so the
+bench takes its limits from the model. The generator reads ``QUEUE_DEPTH``
+from the package (6 in this build). The runs that expect one port to stream
+to one bank at one request per cycle keep that check only at a depth of 4 or
+more, because a credit returns four cycles after it was used. The cases must
+be generated again after the depth changes.
+
+The workload is generated inside the bench, because its file would be large.
+Each tile walks its own 256 columns with the same xorshift generator as
+``workload_requests`` in the model, so the bench keeps its own copy of the
+memory and takes each read's expected word when the port accepts it. The case
+file carries the model's checksum of every tile's read data, which the bench
+compares at the end.
+
+Bench
+-----
+
+``clk`` takes its period from ``+period_ns``. ``reg_clk`` runs at 5.0 ns from
+an offset of 1.37 ns, so its edges walk across those of ``clk``. Inputs are
+driven on the falling edge of their clock and outputs are sampled 50 ps
+before the rising edge. Request fields and register fields are scrambled
+while their valid or ``reg_req`` is low.
+
+Every run checks, in every cycle:
+
+- each response against an outstanding read or snapshot of its port with that
+  tag, its data against the expected word under the care mask, and its place
+  in the order of its bank,
+- that no tag is given to a read while an earlier read with that tag waits,
+  and that every read is answered within 256 cycles,
+- ``edgeK_ready`` and ``edgeK_data`` against the snapshots that have reached
+  port ``k`` and not yet been taken, with ``edgeK_ack`` ignored while
+  ``edgeK_ready`` is low,
+- ``tileK_edge_free`` against the buffers in use: low only while the full
+  buffers and the open snapshots of tile ``k`` number two or more, and never
+  high with both buffers full,
+- after ``rst_n`` is asserted, ``ready``, ``rsp_valid`` and both edge flags low
+  from cycle 8 to cycle 64, and ``ready`` back at every port in one cycle,
+- ``reg_ack`` only with ``reg_req``, never in two cycles in a row, never while
+  the register domain is in reset, and within two ``reg_clk`` cycles for a
+  configuration read.
+
+A run ends with ``BENCH PASS`` when every check has passed and the last drain
+is complete, and stops after 20 failures or at its watchdog.
+
+Timing rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+     - source
+   * - uncontended read
+     - 9 cycles
+     - the specification's limit
+   * - any read or snapshot
+     - 256 cycles
+     - the specification's bound on a response
+   * - read at its queue head behind a busy bank
+     - 72 cycles
+     - granted within 4 x 8 cycles, then at most 4 x 8 cycles in the response
+       FIFO and 8 cycles of pipeline
+   * - ready low after ``rst_n`` is asserted
+     - by cycle 8
+     - two synchronizer stages, three reset stages, one register, two spare
+   * - ready, responses and edge flags held low
+     - 56 cycles after that
+     - the 64-cycle stretch
+   * - configuration read acknowledge
+     - 2 ``reg_clk`` cycles
+     - the specification
+   * - drain
+     - every response in and 64 quiet cycles
+     - updates return nothing, so the bench waits for them
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=workload``
+     - Four tiles walk their own columns with ``valid`` held high: a writing
+       first row, then column visits that read the context and line words
+       and update them under random masks. Reports ``accesses_per_cycle`` and
+       ``update_pct`` over 3,000 cycles after warm-up, and the window in ns
+       for power. Every read is checked.
+   * - ``+test=latency``
+     - Every port to every bank, context and all four line words, alone
+       (limit 9, gives ``uncontended_read_cycles``). The four line words of
+       one column back to back, three ports to one bank in consecutive
+       cycles, four ports to one bank at once, and 32-read streams to one bank
+       with no stall and one response in every cycle (R1).
+   * - ``+test=rmw``
+     - Line and context words go from all ones to all zeros under a full mask
+       and are read back at once and after the write stage. Then 0x2AA over
+       0x155 under five masks and whole, updates of unwritten words, chains
+       of masked updates on one word from one, two and four ports, and update
+       then read at distances of 0 to 5 cycles (R2).
+   * - ``+test=frame``
+     - Out-of-frame reads (zero data, own tag, in bank order), out-of-frame
+       updates and reserved ops among normal traffic, with ``ERROR`` and its
+       write-1-to-clear. A snapshot outside the frame, memory unchanged by
+       discarded updates, and second review, case 3, both widening and
+       narrowing the frame (R4).
+   * - ``+test=core_reset``
+     - ``rst_n`` in mid-traffic after one and after two register writes,
+       with requests waiting through the reset and taken in the first cycle
+       of ``ready``. The configuration is kept and used, memory is kept,
+       ``ERROR`` is cleared and tags start from 0. Then a one-cycle ``rst_n``
+       pulse while the four queues of one bank and every input buffer are
+       full, and the same traffic again with nothing lost or repeated (R3,
+       R5).
+   * - ``+test=reg_reset``
+     - ``reg_rst_n`` in mid-traffic after one and after two writes: traffic
+       already accepted completes, idle ports see ``ready`` fall and take a
+       request in the first cycle it returns, the configuration reads and
+       acts as its defaults, a pending register read is acknowledged after
+       the reset. Then both resets together, also with ``test_mode`` high
+       (R3).
+   * - ``+test=registers``
+     - Every register read and written, unlisted bits and addresses, address
+       bits 1:0, back-to-back accesses with ``reg_req`` held high, ``ERROR``
+       bit by bit, ``CONFLICT_B`` counts and clears on every bank, and
+       second review, case 2, for a ``CONFLICT`` and an ``ERROR`` read.
+   * - ``+test=starve``
+     - On every bank: port 2 streams context updates and ports 1 and 3 line
+       reads while port 0's context read waits at its queue head (second
+       review, case 1), then the R6 pattern. Port 0's read is held to 72
+       cycles while port 0 keeps sending to other banks (R6).
+   * - ``+test=edge``
+     - The flag pair through fill, full, ack and empty. A snapshot waits at
+       the port head with both buffers full while the port's later requests
+       wait and other ports flow. ``edgeK_ack`` while not ready, tile 3's
+       snapshot as a plain read, and snapshots of the tile's own earlier
+       updates on every bank. Then all boundaries run under an engine that
+       acknowledges after 0 to 5 cycles and also pulses ``edgeK_ack`` at
+       random while not ready.
+   * - ``+test=credits``
+     - Each port in turn streams to a bank that the others keep busy, so its
+       credits run out and ``ready`` falls. All four ports then fill the
+       queues of every bank in turn. One port and then four ports stream at
+       one request per cycle with no stall, and 700 mixed requests per port
+       wrap the tags twice.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 40 phases of random reads, masked updates, snapshots, reserved ops
+       and out-of-frame requests on 40 columns that every port uses, with random gaps and
+       held ports, and register reads and clears between phases. Every word
+       is read back at the end.
+
+Every directed run ends by reading back each word it updated.
+
+Results
+-------
+
+The RTL as it stands passes every run. Run times are Verilator's on the RTL,
+one thread. Together the twelve runs take under 2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - run time
+     - result
+   * - workload
+     - 5,457
+     - 0.17 s
+     - pass
+   * - latency
+     - 3,695
+     - 0.11 s
+     - pass
+   * - rmw
+     - 2,183
+     - 0.05 s
+     - pass
+   * - frame
+     - 1,757
+     - 0.06 s
+     - pass
+   * - core_reset
+     - 1,820
+     - 0.06 s
+     - pass
+   * - reg_reset
+     - 2,101
+     - 0.08 s
+     - pass
+   * - registers
+     - 7,157
+     - 0.21 s
+     - pass
+   * - starve
+     - 4,284
+     - 0.16 s
+     - pass
+   * - edge
+     - 3,143
+     - 0.11 s
+     - pass
+   * - credits
+     - 5,139
+     - 0.19 s
+     - pass
+   * - random, seed 1
+     - 7,447
+     - 0.24 s
+     - pass
+   * - random, seed 2
+     - 7,475
+     - 0.25 s
+     - pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - ``accesses_per_cycle``
+     - 3.883
+     - at least 3.2
+   * - ``update_pct``
+     - 50.00
+     - 49.5 to 50.5
+   * - ``uncontended_read_cycles``
+     - 8
+     - at most 9
+
+The workload also prints ``workload_start_ns`` and ``workload_end_ns``, which
+bound its measurement window for the power check.
+
+The figures are at the build's depth of 6. With the package's
+``QUEUE_DEPTH`` set to 4 in a scratch copy of the RTL, every run passes and
+``accesses_per_cycle`` is 3.658. The longest wait of a port 0 read behind a
+busy bank was 16 cycles against the bound of 72.
+
+On the same RTL the sign-off tool's mutant check caught 27 of 30 mutants over
+all modules and 20 of 20 in control logic at the top, and 29 of 30 and 20 of
+20 at the bank. Line and branch coverage were 100% at both levels. The
+survivors are a stuck bit in the return arbiter's round-robin mask, an
+inverted pointer hold in one bank arbiter, a stuck bit in one tile port's
+input buffer and an inverted term of the bank's edge flag. The first two only
+change grant order, which the interface leaves free.
+
+Decisions
+---------
+
+The specification leaves these points open. We took the reading that a user
+of the store would expect.
+
+- After an effective ``edgeK_ack`` the next full buffer may be presented one
+  cycle late, so ``edgeK_ready`` may be low for one cycle and
+  ``tileK_edge_free`` may follow one cycle late. ``edgeK_ready`` must not stay
+  high for the snapshot that was taken, and a snapshot that reaches port
+  ``k`` raises ``edgeK_ready`` in the next cycle, as specified.
+- Ready is low at every port by 8 cycles after ``rst_n`` is asserted, and
+  comes back at all four ports in one cycle, because one transfer releases
+  them.
+- "From the cycle after ``reg_ack``" is taken as every request accepted at a
+  ``clk`` edge after the ``reg_clk`` edge that ends the acknowledge cycle.
+- A configuration read is acknowledged within two ``reg_clk`` cycles of the
+  first edge that samples its fields.
+- In second review, case 2, the access has started once the register block
+  has sampled it, and ``rst_n`` is asserted at the next ``clk`` falling
+  edge. The acknowledge must then come after ``ready`` returns, and the read
+  returns the value after the reset (zero).
+- A register access is started no earlier than the third ``reg_clk`` cycle of
+  a register reset, after its synchronizer, and no acknowledge is allowed
+  from then to 10 cycles after the reset began or 2 cycles after it ended.
+  In test mode the reset is direct, and the window ends with ``reg_rst_n``.
+- "Every queue full" is taken as the four queues of one bank together with
+  every port's input buffer. The R6 state of a response FIFO full of port 2
+  responses cannot be forced from the ports when the return path serves one
+  response per cycle, so the run drives the pattern and bounds port 0's
+  wait.
+- An update is taken as performed 64 quiet cycles after the last acceptance
+  once every response is in. The bench only relies on this between ports.
+- Address decoding compares bits 15:2 in full, so an access to 0x4010 that
+  reaches ``TILE_BOUND_0`` fails. ``FRAME_COLUMNS`` keeps any 11-bit value,
+  and a write of 0 to ``ERROR`` changes nothing.
+- ``valid`` is held high at every tile in the workload, so the figure
+  measures the store and not a decoder's gaps.
+
+Not checked
+-----------
+
+- ``scan_out``, which has no function in the functional mode, and the scan
+  chains.
+- Exact ``CONFLICT_B`` counts under sustained traffic, and saturation.
+- The round-robin order of the bank arbiter and of the return arbiter beyond
+  the latency bounds above, since the interface leaves grant order free.
