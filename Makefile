@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 4
 export TMPDIR := /tmp
 
-.PHONY: all check model signoff-early bench clean-signoff
+.PHONY: all check model bench workload-depth4
 
 all: check
 
@@ -23,3 +23,7 @@ bench:
 # CI
 check:
 	python3 scripts/ci_check.py --threads $(THREADS)
+
+# THROUGHPUT AT THE PLANNED DEPTH
+workload-depth4:
+	scripts/workload_at_depth.sh 4
