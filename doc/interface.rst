@@ -250,8 +250,10 @@ the other's flag by a single event.
    as ``tilek_rsp_valid`` the word is written into the reserved buffer, which
    becomes full.
 3. ``edgeK_ready`` rises in the next cycle if that buffer is the oldest.
-4. The engine pulses ``edgeK_ack``. The oldest buffer becomes free, and the
-   next one, if full, is presented.
+4. The engine pulses ``edgeK_ack``. ``edgeK_ready`` is low in the next cycle,
+   and the oldest buffer becomes free at its end. From the cycle after that
+   the next snapshot, if its buffer is full, is presented, and
+   ``tileK_edge_free`` shows the freed buffer.
 
 ``edgeK_ack`` while ``edgeK_ready`` is low is ignored. Tile 3 has no right
 boundary: its edge snapshot is a plain context read of its bound column and

@@ -34,7 +34,7 @@ module ncs_edge_unit
     logic [TAG_WIDTH-1:0]  b_tag;
     logic [DATA_WIDTH-1:0] b_data;
 
-    logic                  take;
+    logic                  take;            // registered ack of buffer A
     logic                  fill_a;
     logic                  fill_b;
     logic                  a_free;
@@ -58,17 +58,26 @@ module ncs_edge_unit
     assign response_tag = response[k][RESPONSE_WIDTH-1:DATA_WIDTH];
     assign response_data = response[k][DATA_WIDTH-1:0];
 
+    // ACK
+    // The ack arrives late from the south edge, so it is registered first and
+    // acted on in the next cycle. ready falls in that cycle, so the engine never
+    // sees the taken snapshot twice.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        take <= 1'b0;
+      end else begin
+        take <= ack[k] && ready[k];
+      end
+    end
+
     // EVENTS
-    assign take = ack[k] && a_full;
     assign fill_a = response_edge && a_reserved && response_tag == a_tag;
     assign fill_b = response_edge && b_reserved && response_tag == b_tag;
     assign a_free = !a_reserved && !a_full;
     assign b_free = !b_reserved && !b_full;
 
     // NEXT STATE
-    // The ack comes late from the south edge, so the next state is formed for
-    // both outcomes and take picks one at the end. A reservation always finds
-    // B free, so B is free after a shift.
+    // A reservation always finds B free, so B is free after a shift.
     assign stay_a_reserved = (a_reserved && !fill_a) || (reserve[k] && a_free);
     assign stay_a_full = a_full || fill_a;
     assign stay_b_reserved = (b_reserved && !fill_b) || (reserve[k] && !a_free);
@@ -106,7 +115,7 @@ module ncs_edge_unit
       end
     end
 
-    assign ready[k] = a_full;
+    assign ready[k] = a_full && !take;
 
     // BUFFER A DATA
     // Both selects are low in reset, so the gate loads zero then.
