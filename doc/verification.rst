@@ -113,6 +113,11 @@ Timing rules
      - 72 cycles
      - granted within 4 x 8 cycles, then at most 4 x 8 cycles in the response
        FIFO and 8 cycles of pipeline
+   * - read of a bank that no other port uses, just after an update of the
+       same word
+     - 18 cycles
+     - 8 cycles uncontended, 2 cycles for the update's write stage and 8 cycles
+       for the return arbiter
    * - ready low after ``rst_n`` is asserted
      - by cycle 8
      - two synchronizer stages, three reset stages, one register, two spare
@@ -145,7 +150,11 @@ Runs
        (limit 9, gives ``uncontended_read_cycles``). The four line words of
        one column back to back, three ports to one bank in consecutive
        cycles, four ports to one bank at once, and 32-read streams to one bank
-       with no stall and one response in every cycle (R1).
+       with no stall and one response in every cycle (R1). Then each port
+       streams reads to bank 0 and, inside the stream, updates and reads one
+       word of every other bank. That read waits out the write stage, so two
+       responses of the port wait at once for as long as the stream runs, and
+       the read is held to 18 cycles.
    * - ``+test=rmw``
      - Line and context words go from all ones to all zeros under a full mask
        and are read back at once and after the write stage. Then 0x2AA over
@@ -182,21 +191,28 @@ Runs
      - On every bank: port 2 streams context updates and ports 1 and 3 line
        reads while port 0's context read waits at its queue head (second
        review, case 1), then the R6 pattern. Port 0's read is held to 72
-       cycles while port 0 keeps sending to other banks (R6).
+       cycles while port 0 keeps sending to other banks (R6). Last, on every
+       bank, all four ports stream 100 reads each at the same time, and every
+       read must be answered within 256 cycles.
    * - ``+test=edge``
      - The flag pair through fill, full, ack and empty. A snapshot waits at
        the port head with both buffers full while the port's later requests
        wait and other ports flow. ``edgeK_ack`` while not ready, tile 3's
        snapshot as a plain read, and snapshots of the tile's own earlier
-       updates on every bank. Then all boundaries run under an engine that
-       acknowledges after 0 to 5 cycles and also pulses ``edgeK_ack`` at
-       random while not ready.
+       updates on every bank (bank 0 included), each between plain reads of
+       the same column that must leave the buffers alone. Then all boundaries
+       run under an engine that acknowledges after 0 to 5 cycles and also
+       pulses ``edgeK_ack`` at random while not ready.
    * - ``+test=credits``
      - Each port in turn streams to a bank that the others keep busy, so its
-       credits run out and ``ready`` falls. All four ports then fill the
-       queues of every bank in turn. One port and then four ports stream at
-       one request per cycle with no stall, and 700 mixed requests per port
-       wrap the tags twice.
+       credits run out and ``ready`` falls. While its head waits, the port
+       takes reserved ops with a full mask and all-ones data, snapshots whose
+       column field names another word, and all-ones updates, all of which
+       pass through the second entry of the input buffer. ``ERROR`` must show
+       the reserved ops, and the words that they name are read back
+       unchanged. All four ports then fill the queues of every bank in turn.
+       One port and then four ports stream at one request per cycle with no
+       stall, and 700 mixed requests per port wrap the tags twice.
    * - ``+test=random +seed=1``, ``+seed=2``
      - 40 phases of random reads, masked updates, snapshots, reserved ops
        and out-of-frame requests on 40 columns that every port uses, with random gaps and
@@ -208,8 +224,9 @@ Every directed run ends by reading back each word it updated.
 Results
 -------
 
-The RTL as it stands passes every run. Run times are Verilator's on the RTL,
-one thread. Together the twelve runs take under 2 s.
+The RTL as it stands passes every run. Run times are Verilator's CPU times
+in the bench check of the sign-off tool, one thread. Together the twelve runs
+take 3.0 s.
 
 .. list-table::
    :header-rows: 1
@@ -220,51 +237,51 @@ one thread. Together the twelve runs take under 2 s.
      - result
    * - workload
      - 5,457
-     - 0.17 s
+     - 0.40 s
      - pass
    * - latency
-     - 3,695
-     - 0.11 s
+     - 5,227
+     - 0.23 s
      - pass
    * - rmw
      - 2,183
-     - 0.05 s
+     - 0.10 s
      - pass
    * - frame
      - 1,757
-     - 0.06 s
+     - 0.08 s
      - pass
    * - core_reset
      - 1,820
-     - 0.06 s
+     - 0.10 s
      - pass
    * - reg_reset
      - 2,101
-     - 0.08 s
+     - 0.10 s
      - pass
    * - registers
      - 7,157
-     - 0.21 s
+     - 0.30 s
      - pass
    * - starve
-     - 4,284
-     - 0.16 s
+     - 7,788
+     - 0.43 s
      - pass
    * - edge
-     - 3,143
-     - 0.11 s
+     - 3,154
+     - 0.13 s
      - pass
    * - credits
-     - 5,139
-     - 0.19 s
+     - 6,416
+     - 0.37 s
      - pass
    * - random, seed 1
      - 7,447
-     - 0.24 s
+     - 0.40 s
      - pass
    * - random, seed 2
      - 7,475
-     - 0.25 s
+     - 0.37 s
      - pass
 
 .. list-table::
@@ -291,13 +308,38 @@ The figures are at the build's depth of 6. With the package's
 ``accesses_per_cycle`` is 3.658. The longest wait of a port 0 read behind a
 busy bank was 16 cycles against the bound of 72.
 
-On the same RTL the sign-off tool's mutant check caught 27 of 30 mutants over
+On the same RTL the sign-off tool's mutant check caught 30 of 30 mutants over
 all modules and 20 of 20 in control logic at the top, and 29 of 30 and 20 of
-20 at the bank. Line and branch coverage were 100% at both levels. The
-survivors are a stuck bit in the return arbiter's round-robin mask, an
-inverted pointer hold in one bank arbiter, a stuck bit in one tile port's
-input buffer and an inverted term of the bank's edge flag. The first two only
-change grant order, which the interface leaves free.
+20 at the bank. Line and branch coverage were 100% at both levels (448 lines
+and 189 branches at the top, 168 and 55 at the bank).
+
+The first draw left four survivors. Three of them are now caught:
+
+- Survivor 3 at the top, bit 2 of port 0's round-robin mask in the return
+  arbiter stuck at 0 in ``|masked``. When bank 2 is the only requesting bank
+  after the last grant, the arbiter falls back to the lowest requesting bank,
+  so bank 2 waits for as long as bank 0 keeps port 0 busy. The return wait
+  part of ``latency`` catches it. Port 0's bank 2 read comes back after 39
+  cycles against the limit of 18.
+- Survivor 8 at the top, the pointer hold of bank 1's arbiter inverted. The
+  pointer then moves only past a blocked head, so the arbiter becomes a
+  fixed priority. The four streams part of ``starve`` catches it. Port 3's
+  reads wait 308 cycles against the bound of 256, where the longest wait on
+  the correct RTL is 34 cycles.
+- Survivor 19 at the top, bit 14 of the second entry of port 0's input
+  buffer stuck at 0. That bit is the high bit of the op, so a snapshot that
+  passes through the second entry becomes a read of its column field, and a
+  reserved op becomes a masked update. The blocked bank part of ``credits``
+  catches it through the edge flags, the read data and ``ERROR``.
+
+Survivor 26 at the bank, the inverted edge term of the bank pipeline, still
+survives. Yosys unrolls the grant loop and the inversion falls on its last
+step, the one for queue 3. Every port 3 request that the bank grants then
+carries the edge flag. Queue 3 never holds an edge read, because tile 3 sends
+its snapshot as a plain read, and the collection buses pass the edge flag to
+the edge unit only for ports 0 to 2. The mutant therefore changes the bank's
+``rsp_edge`` but no port of ``ncs_top``, and a bench that sees only those
+ports cannot catch it. The bank's bar of 26 of 30 allows it.
 
 Decisions
 ---------
@@ -346,3 +388,4 @@ Not checked
 - Exact ``CONFLICT_B`` counts under sustained traffic, and saturation.
 - The round-robin order of the bank arbiter and of the return arbiter beyond
   the latency bounds above, since the interface leaves grant order free.
+- The edge flag of a port 3 response, which reaches no port of the store.

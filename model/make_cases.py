@@ -6,8 +6,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from ncs_model import (BANKS, BOUNDARIES, CONTEXT, EDGE, FULL_MASK, LINE, PORTS, READ, REG_CONFLICT,
-                       REG_ERROR, REG_FRAME_COLUMNS, REG_TILE_BOUND, RESERVED, RULES, UPDATE, WORD_ONES,
+from ncs_model import (BANKS, BOUNDARIES, CONTEXT, DEFAULT_TILE_BOUNDS, EDGE, FULL_MASK, LINE, PORTS, READ,
+                       REG_CONFLICT, REG_ERROR, REG_FRAME_COLUMNS, REG_TILE_BOUND, RESERVED, RULES, UPDATE, WORD_ONES,
                        WORKLOAD_FIRST_ROW, WORKLOAD_REQUESTS, WORKLOAD_WARMUP, WORKLOAD_WINDOW, Store,
                        pack_request, queue_depth, workload_checksum)
 
@@ -131,12 +131,14 @@ class Script:
             data = self.random_word()
         return self.req(port, UPDATE, space, word, column, mask, data)
 
-    def snapshot(self, port, limit=0):
-        return self.req(port, EDGE, limit=limit)
+    def snapshot(self, port, limit=0, space=CONTEXT, word=0, column=0):
+        return self.req(port, EDGE, space, word, column, limit=limit)
 
-    def reserved(self, port):
-        return self.req(port, RESERVED, self.rng.randrange(2), self.rng.randrange(4), self.rng.randrange(1024),
-                        self.rng.getrandbits(16), self.random_word())
+    def reserved(self, port, fields=None):
+        if fields is None:
+            fields = (self.rng.randrange(2), self.rng.randrange(4), self.rng.randrange(1024), self.rng.getrandbits(16),
+                      self.random_word())
+        return self.req(port, RESERVED, *fields)
 
     def fill(self, port, column, words=WORDS):
         for space, word in words:
@@ -347,6 +349,31 @@ def case_latency(s):
         if FULL_RATE:
             s.check_stalls(port, 0, 0)
             s.check_streak(port, 32)
+
+    # The read of each other bank follows an update of the same word two
+    # requests earlier, so it waits out the write stage and comes back one
+    # cycle behind its slot. From then on the port has two responses to take
+    # for as long as the bank 0 stream runs.
+    s.note("return wait")
+    for port in range(PORTS):
+        count = 0
+
+        def stream(length):
+            nonlocal count
+            for _ in range(length):
+                space, word = WORDS[count % 5]
+                s.read(port, column_at(0, 16 * port + 1 + count % 2), space, word)
+                count += 1
+
+        stream(8)
+        for bank in range(1, BANKS):
+            column = column_at(bank, 16 * port + 1)
+            s.update(port, column, mask=s.rng.getrandbits(16))
+            stream(1)
+            s.read(port, column, limit=RULES["return_wait"][1])
+            stream(30)
+        stream(80)
+        s.drain()
     s.figure_latency()
     s.end()
 
@@ -887,6 +914,17 @@ def case_starve(s):
             s.read(0, column_at(bank, 80), LINE, count % 4)
         s.read(0, column_at(hot, 80), LINE, 1, limit=bound)
         s.drain()
+
+    # Four streams of 100 reads keep a bank busy for 400 cycles. Under a fixed
+    # priority the last port would wait out the other three, past the
+    # response bound.
+    s.note("four streams")
+    for hot in range(BANKS):
+        for count in range(100):
+            for port in range(PORTS):
+                space, word = WORDS[(count + port) % 5]
+                s.read(port, column_at(hot, 80 + port), space, word)
+        s.drain()
     s.end()
 
 
@@ -987,8 +1025,12 @@ def case_edge(s):
             s.reg_write(REG_TILE_BOUND + 4 * tile, 256 * tile + 64 + bank, wait=False)
         s.reg_wait()
         for tile in range(PORTS):
-            s.update(tile, 256 * tile + 64 + bank, mask=s.rng.getrandbits(16) | 0x8001)
+            column = 256 * tile + 64 + bank
+            s.read(tile, column)
+            s.update(tile, column, mask=s.rng.getrandbits(16) | 0x8001)
             s.snapshot(tile)
+            s.read(tile, column)
+            s.read(tile, 256 * ((tile + 1) % PORTS) + 64 + bank)
         s.drain()
         for boundary in range(BOUNDARIES):
             s.check_edge(boundary, ready=True, free=True)
@@ -1030,20 +1072,51 @@ def case_credits(s):
     s.note("blocked bank")
     for reader in range(PORTS):
         hot = (6 + 3 * reader) % BANKS
+        others = [bank for bank in range(BANKS) if bank != hot]
+        for tile in range(PORTS):
+            s.reg_write(REG_TILE_BOUND + 4 * tile, column_at(others[tile], 90 + tile), wait=False)
+        s.reg_wait()
+        for boundary in range(BOUNDARIES):
+            s.engine(boundary, True)
         for port in range(PORTS):
             if port != reader:
                 for count in range(60):
                     s.update(port, column_at(hot, 90 + port), mask=s.rng.getrandbits(16))
         s.step(4)
         s.mark(reader)
+        probed = []
         for count in range(10 * DEPTH):
             s.read(reader, column_at(hot, 90 + reader))
+
+            # While the head waits for a credit, every request after it passes
+            # through the second entry of the input buffer.
+            if count >= 12:
+                bank = others[count % len(others)]
+                space, word = WORDS[count % 5]
+                if count % 3 == 0:
+                    column = column_at(bank, 90 + reader)
+                    s.reserved(reader, (space, word, column, FULL_MASK, WORD_ONES))
+                    probed.append((column, space, word))
+                elif count % 3 == 1:
+                    s.snapshot(reader, space=LINE, word=3, column=column_at(bank, 90))
+                else:
+                    s.update(reader, column_at(bank, 90 + (reader + 1) % PORTS), space, word, FULL_MASK, WORD_ONES)
         for count in range(8):
             s.update(reader, column_at(count, 90 + reader), LINE, count % 4, s.rng.getrandbits(16))
             s.read(reader, column_at(count, 90 + reader), LINE, count % 4)
         s.drain()
         s.check_stalls(reader, 1)
+        for boundary in range(BOUNDARIES):
+            s.engine(boundary, False)
+            s.check_edge(boundary, ready=False, free=True)
+        s.reg_read(REG_ERROR)
+        s.reg_write(REG_ERROR, 0xFFF)
+        for column, space, word in probed:
+            s.read(reader, column, space, word)
         s.read_back()
+    for tile in range(PORTS):
+        s.reg_write(REG_TILE_BOUND + 4 * tile, DEFAULT_TILE_BOUNDS[tile], wait=False)
+    s.reg_wait()
 
     s.note("every bank full")
     for bank in range(BANKS):

@@ -37,6 +37,7 @@ RULES = {
     "starvation_bound": (7, 72),     # a read at its queue head: granted in 4 x 8, 4 x 8 in the FIFO, 8 of pipeline
     "watchdog": (8, 60000),          # cycles for a whole run
     "ready_return": (9, 600),        # cycles after a reset for ready to come back
+    "return_wait": (10, 18),         # read of an otherwise idle bank behind an update: 8, 2 of write stage, 8 to return
 }
 
 
