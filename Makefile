@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 all: check
 
 include flow/flow.mk
+include flow/top.mk
 
 # PROTOCOL MODELS
 model:

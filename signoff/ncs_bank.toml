@@ -1,4 +1,4 @@
-include = "signoff/ncs_bank.limits.toml"
+include = ["signoff/ncs_bank.limits.toml", "signoff/ncs_bank_budgets.toml"]
 design = "designs/ncs_bank.json"
 
 [files]

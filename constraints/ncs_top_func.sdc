@@ -1,0 +1,118 @@
+source constraints/ncs_common.tcl
+
+# CLOCKS
+ncs_clock clk [get_ports clk] $ncs_core_period
+ncs_clock reg_clk [get_ports reg_clk] 5000.0
+
+# MODE
+# Scan shift is off in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# The reset bypass of the test modes is off.
+set_case_analysis 0 [get_ports test_mode]
+
+# ENVIRONMENT
+ncs_derates {}
+ncs_port_environment
+
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+
+# TILE PORTS
+set tile_inputs [get_ports {tile*_req_valid tile*_req_data[*]}]
+set tile_outputs [get_ports {tile*_req_ready tile*_rsp_valid tile*_rsp_data[*] tile*_edge_free}]
+set_input_delay {*}$core_side -max 380.0 $tile_inputs
+set_input_delay {*}$core_side -min 0.0 $tile_inputs
+set_output_delay {*}$core_side -max 380.0 $tile_outputs
+set_output_delay {*}$core_side -min 0.0 $tile_outputs
+
+# EDGE PORTS
+set edge_inputs [get_ports {edge*_ack}]
+set edge_outputs [get_ports {edge*_ready edge*_data[*]}]
+set_input_delay {*}$core_side -max 470.0 $edge_inputs
+set_input_delay {*}$core_side -min 0.0 $edge_inputs
+set_output_delay {*}$core_side -max 470.0 $edge_outputs
+set_output_delay {*}$core_side -min 0.0 $edge_outputs
+
+# REGISTER PORT
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_side -max 2500.0 $register_inputs
+set_input_delay {*}$register_side -min 0.0 $register_inputs
+set_output_delay {*}$register_side -max 2500.0 $register_outputs
+set_output_delay {*}$register_side -min 0.0 $register_outputs
+
+# SCAN PORTS
+set_input_delay {*}$core_side -max 380.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_side -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_side -max 380.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_side -min 0.0 [get_ports {scan_out[*]}]
+
+# scan_en is low in this mode, so every scan flop, in the top and in the
+# banks, takes its D input and no register reads scan_in. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# The chains' outputs are read only in the test modes. Hold stays checked.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# RESETS
+set_input_delay {*}$core_side 0.0 [get_ports rst_n]
+set_input_delay {*}$register_side 0.0 [get_ports reg_rst_n]
+
+# rst_n is asynchronous and reaches only the first stage of the core reset
+# synchronizer. The bound keeps the wire from the west edge short.
+set_max_delay $ncs_core_period -ignore_clock_latency -from [get_ports rst_n]
+# Hold does not apply to an asynchronous input.
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n is asynchronous and reaches only the first stage of the register
+# reset synchronizer.
+set_max_delay $ncs_core_period -ignore_clock_latency -from [get_ports reg_rst_n]
+# Hold does not apply to an asynchronous input.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# REGISTER TO CORE
+set request_sync [get_pins {u_reg_core.u_request_sync.stage1*/D}]
+# The request toggle is taken by a two-flop synchronizer.
+set_max_delay $ncs_core_period -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
+# Hold does not apply to the first stage of a synchronizer.
+set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
+
+set register_reset_sync [get_pins {u_reg_core.u_reg_reset_sync.stage1*/D}]
+# The stretched register reset is taken by a two-flop synchronizer.
+set_max_delay $ncs_core_period -ignore_clock_latency -from [get_clocks reg_clk] -to $register_reset_sync
+# Hold does not apply to the first stage of a synchronizer.
+set_false_path -hold -from [get_clocks reg_clk] -to $register_reset_sync
+
+# Synthesis names the top bit of the status word after the core's decode.
+set held_fields [get_cells {u_reg_block.xfer_kind* u_reg_block.status_word* u_reg_block.status_data*
+  u_reg_core.conflict_selected* u_reg_block.frame_columns* u_reg_block.tile_bound*}]
+# The transfer's kind, status address, write data and configuration are held
+# from one reg_clk cycle before the request toggles until its acknowledge
+# returns. The core reads them only once the toggle has passed its
+# synchronizer, two clk cycles later, so one clk period bounds their skew.
+set_max_delay $ncs_core_period -ignore_clock_latency -from $held_fields -to [get_clocks clk]
+# The fields are stable when the core samples them, so hold does not apply.
+set_false_path -hold -from $held_fields -to [get_clocks clk]
+
+# CORE TO REGISTER
+set acknowledge_sync [get_pins {u_reg_block.u_acknowledge_sync.stage1*/D}]
+# The acknowledge toggle is taken by a two-flop synchronizer.
+set_max_delay $ncs_core_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+# Hold does not apply to the first stage of a synchronizer.
+set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
+
+set core_reset_sync [get_pins {u_reg_block.u_core_reset_sync.stage1*/D}]
+# The stretched core reset is taken by a two-flop synchronizer.
+set_max_delay $ncs_core_period -ignore_clock_latency -from [get_clocks clk] -to $core_reset_sync
+# Hold does not apply to the first stage of a synchronizer.
+set_false_path -hold -from [get_clocks clk] -to $core_reset_sync
+
+set read_data [get_cells {u_reg_block.xfer_read_data*}]
+# Status read data is held by the core from the cycle in which it is loaded
+# until the next transfer, and the register side loads it only after the
+# acknowledge has passed its synchronizer. Synthesis names these core
+# registers after the register block's input.
+set_max_delay $ncs_core_period -ignore_clock_latency -from $read_data -to [get_clocks reg_clk]
+# The data is stable when the register side samples it, so hold does not apply.
+set_false_path -hold -from $read_data -to [get_clocks reg_clk]

@@ -1,0 +1,49 @@
+# Constraint checks of the top level
+
+# The partition's chains are stitched in its placement. A view of an earlier
+# stage drives scan_out from no register, so those ports alone may stay
+# unconstrained.
+proc check_top_constraints {} {
+  if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks \
+          -no_input_delay -no_output_delay]} {
+    error "constraints: check_setup found the problems listed above"
+  }
+  set loose 0
+  foreach end [find_timing_paths -unconstrained -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_unconstrained]} continue
+    set pin [$end pin]
+    if {[string match scan_out* [get_full_name $pin]] && [partition_driven $pin]} continue
+    puts "unconstrained endpoint [get_full_name $pin]"
+    incr loose
+  }
+  if {$loose} {
+    error "constraints: $loose unconstrained endpoints"
+  }
+  check_crossings_bounded clk reg_clk
+}
+
+proc partition_driven {port} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    if {[[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
+# Every path between the two clocks ends at a set_max_delay bound in setup
+# and at no check in hold.
+proc check_crossings_bounded {clock_a clock_b} {
+  set loose 0
+  foreach {from to} [list $clock_a $clock_b $clock_b $clock_a] {
+    foreach side {max min} {
+      foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                     -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {$side eq "max" && [$end is_path_delay]} continue
+        puts "crossing $from to $to, $side: [get_full_name [$end pin]] is timed as a check"
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "constraints: $loose crossing endpoints without a set_max_delay bound"
+  }
+}

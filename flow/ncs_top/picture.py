@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Draws the placed top from the dump of dump_layout (flow/ncs_top/reports.tcl) as a PNG."""
+
+import struct
+import sys
+import zlib
+
+SCALE = 4  # pixels per um
+
+# Unit colours; the banks are drawn grey and the worst paths in black
+COLOURS = {
+    "u_port0": (230, 90, 80),
+    "u_port1": (240, 170, 60),
+    "u_port2": (120, 190, 80),
+    "u_port3": (70, 170, 200),
+    "station": (150, 100, 210),
+    "u_return_arbiter": (220, 0, 140),
+    "u_edge": (0, 140, 120),
+    "register": (120, 80, 40),
+    "buffer": (200, 200, 200),
+    "port_buffer": (120, 120, 120),
+    "clock_gate": (255, 0, 0),
+    "tap": (235, 235, 235),
+    "top": (180, 160, 120),
+}
+MACRO = (150, 160, 175)
+PIN = {"M4": (0, 0, 0), "M5": (200, 0, 0), "M6": (0, 0, 200), "M7": (0, 120, 0)}
+PATH = (0, 0, 0)
+
+
+def png(path, width, height, pixels):
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body))
+
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main(dump, path):
+    items = [line.split() for line in open(dump) if line.strip()]
+    x0, y0, x1, y1 = next([float(value) for value in item[1:5]] for item in items if item[0] == "die")
+    width = int((x1 - x0) * SCALE) + 1
+    height = int((y1 - y0) * SCALE) + 1
+    pixels = bytearray(b"\xff" * (width * height * 3))
+
+    def point(x, y):
+        return int((x - x0) * SCALE), int((y1 - y) * SCALE)
+
+    def put(column, row, colour):
+        if 0 <= column < width and 0 <= row < height:
+            index = (row * width + column) * 3
+            pixels[index:index + 3] = bytes(colour)
+
+    def fill(box, colour, outline=False):
+        left, bottom, right, top = (float(value) for value in box)
+        a, d = point(left, bottom)
+        b, c = point(right, top)
+        for row in range(max(c, 0), min(d, height - 1) + 1):
+            for column in range(max(a, 0), min(b, width - 1) + 1):
+                if outline and c < row < d and a < column < b:
+                    continue
+                put(column, row, colour)
+
+    def line(start, end, colour):
+        (a, b), (c, d) = point(*start), point(*end)
+        steps = max(abs(c - a), abs(d - b), 1)
+        for step in range(steps + 1):
+            put(a + (c - a) * step // steps, b + (d - b) * step // steps, colour)
+
+    for item in items:
+        if item[0] == "macro":
+            fill(item[2:6], MACRO)
+    for item in items:
+        if item[0] == "cell":
+            fill(item[2:6], COLOURS.get(item[1], COLOURS["top"]))
+    for item in items:
+        if item[0] == "region":
+            fill(item[2:6], (90, 90, 90), outline=True)
+        elif item[0] == "macro":
+            fill(item[2:6], (0, 0, 0), outline=True)
+        elif item[0] == "pin":
+            left, bottom, right, top = (float(value) for value in item[2:6])
+            fill((left - 0.1, bottom - 0.1, right + 0.1, top + 0.1), PIN.get(item[1], (0, 0, 0)))
+    for item in items:
+        if item[0] == "path":
+            values = [float(value) for value in item[2:]]
+            points = list(zip(values[0::2], values[1::2]))
+            for start, end in zip(points, points[1:]):
+                line(start, end, PATH)
+    png(path, width, height, pixels)
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:3])

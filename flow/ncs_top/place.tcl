@@ -1,0 +1,68 @@
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/reports.tcl
+source $::env(FLOW_DIR)/ncs_top/checks.tcl
+source $::env(FLOW_DIR)/ncs_top/reports.tcl
+source $::env(FLOW_DIR)/ncs_top/setup.tcl
+set out $::env(BLOCK_BUILD)
+set views $::env(VIEW_DIR)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+read_platform $vts {} $corners
+read_lef $views/$partition.lef
+foreach corner $corners {
+  read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
+}
+read_db $out/2_floorplan.odb
+read_constraints $sdc_files
+
+# The flow leaves scan_en free, so that repair buffers its net, which reaches
+# every scan flop and clock gate, and so that the scan inputs take hold repair.
+# The paths from scan_en itself are timed in no mode at sign-off, where it is
+# a constant, so the flow leaves them out.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+check_top_constraints
+
+set_platform_rc
+# The long hops run on M4 to M7, whose resistance is a third of the
+# platform's average signal layer.
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set_dont_use $repair_dont_use
+
+# GLOBAL PLACEMENT
+# Buffers from synthesis go, so that the placer sees the logic's own nets.
+remove_buffers
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# REPAIR
+repair_design
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+estimate_parasitics -placement
+
+# DETAILED PLACEMENT
+detailed_placement
+check_legal
+estimate_parasitics -placement
+write_db $out/3_place.odb
+
+# REPORTS
+# Timed in the functional mode, scan_en held low again as at sign-off
+set_case_analysis 0 [get_ports scan_en]
+set reports $out/reports
+report_summary 3_place $reports/3_place.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pin} -digits 1 -format full_clock_expanded > $reports/3_place.paths
+report_path_table $reports/3_place.table 200
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place.electrical
+dump_layout $reports/3_place.layout 20
+exec python3 $::env(FLOW_DIR)/ncs_top/picture.py $reports/3_place.layout $out/3_place.png

@@ -1,0 +1,59 @@
+# DESIGN
+set design ncs_top
+set partition ncs_bank
+set partition_count 8
+set partition_macros {fakeram_256x128 fakeram7_128x64}
+set clock_port clk
+set register_clock_port reg_clk
+set sdc_files [list constraints/ncs_top_func.sdc]
+
+# SYNTHESIS
+# SLVT is kept out of mapping and left to timing repair, because the
+# specification allows it on at most 28% of the cells.
+set vts {LVT RVT SLVT}                  ;# the first gives the flops
+set synth_vts {LVT RVT}
+set synth_corner slow
+set keep_modules {ncs_tile_port ncs_return_station ncs_return_arbiter ncs_edge_unit}
+set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load 3.898                      ;# fF, four BUFx2 inputs
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DHL* DLL*}
+set slvt_limit 0.28
+
+# FLOORPLAN
+set band_height 15.12                   ;# 56 rows above the partitions
+set south_margin 9.72                   ;# 36 rows under them
+set port_rows 6.48                      ;# 24 rows of the band for the tile ports
+set arbiter_width 60.0
+set edge_reach 60.0                     ;# edge unit region beyond the outer boundaries
+set edge_rows 5.4                       ;# 20 rows of the south margin for the edge unit
+set west_end 16.2                       ;# register block, resets and test pins
+set east_end 2.16
+set channel 11.88                       ;# the specification allows 12
+set halo 0.54
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set routing_layers {M1 M2 M3 M4 M5 M6 M7}
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_layers {M8 M9}
+set north_pin_layers {M5 M7}
+set south_pin_layers {M5 M7}
+set west_pin_layers {M4 M6}
+
+# PLACEMENT
+set corners {slow fast}
+set place_density 0.45
+set setup_margin 0.0
+set hold_margin 10.0                    ;# ps
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL* SDFL*}
+
+# CLOCK
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 50           ;# um
+set min_clock_layer M4
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

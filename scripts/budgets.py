@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+# STRIP (um)
+# Eight banks in a row under the north band, request stations at the four tile
+# ports (port p centred over banks 2p and 2p+1), the return arbiter at the
+# centre of the band and a return station above each bank. A budget is the
+# time spent outside the bank, counted from the mean clock arrival at the
+# bank's registers, and the worst over every bank position.
+BANKS = 8
+PORTS = 4
+BANK_WIDTH = 100.0
+CHANNEL = 12.0
+BAND_REACH_MAX = 15.0    # vertical run from a band register to the bank's north edge
+BAND_REACH_MIN = 2.0
+HOP_LIMIT = 740.0        # longest hop of one cycle; tile port 0 to bank 7 is about 730 um
+
+# BANK PINS, west to east on the north edge, within the central span
+PIN_SPAN = 79.0
+# Each port's credit bit stands with its requests.
+PIN_GROUPS = [
+    ("req0", 166), ("req1", 166), ("req2", 166), ("req3", 166),
+    ("response", 148), ("control", 10), ("clk", 1),
+]
+
+# WIRES (ps/um, M6 repeated with LVT buffers, slow corner)
+WIRE_SLOW = 0.65
+WIRE_FAST_SLOW = 0.50    # the fastest such a wire runs at the slow corner
+FAST_SCALE = 0.50        # fast corner against slow, from the kit's DFFHQNx1 clock-to-output tables
+
+# TOP REGISTERS AND LOGIC (ps, slow corner)
+CLOCK_TO_OUTPUT = 85.0   # a band register driving a repeater chain
+SETUP = 15.0
+HOLD = 10.0              # at the fast corner
+SKEW = 15.0              # between the top's band registers and the bank's mean arrival
+CREDIT_LOGIC = 80.0      # credit counter of a tile port
+ARBITER_LOGIC = 300.0    # return arbiter: eight banks per port, with the leaving-head rule
+COUNTER_LOGIC = 80.0     # enable of a conflict counter
+CHAIN_INSIDE = 200.0     # a chain's run inside the bank, between its end register and its pin
+
+PERIOD = 943.4
+UNCERTAINTY = 30.0
+
+# Port names of each group, as the sign-off configuration lists them
+PORT_NAMES = {
+    "request": ["req*_valid", "req*_data*"],
+    "reset": ["rst_n"],
+    "return_grant": ["ret_grant"],
+    "scan_enable": ["scan_en"],
+    "scan_in": ["scan_in*"],
+    "credit": ["credit*"],
+    "conflict": ["conflict"],
+    "return_report": ["ret_valid*", "ret_port0*", "ret_port1*"],
+    "response": ["rsp_*"],
+    "scan_out": ["scan_out*"],
+}
+DRIVER = "BUFx2_ASAP7_75t_R"
+LOAD_FF = 5
+
+
+def pitch():
+    return BANK_WIDTH + CHANNEL
+
+
+def pin_span(bank, group):
+    """West and east end of a pin group on the bank's north edge, in strip coordinates."""
+    total = sum(count for _, count in PIN_GROUPS)
+    x = bank * pitch() + (BANK_WIDTH - PIN_SPAN) / 2
+    for name, count in PIN_GROUPS:
+        width = PIN_SPAN * count / total
+        if name == group:
+            return x, x + width
+        x += width
+    raise KeyError(group)
+
+
+def reach(x, bank, group):
+    """Shortest and longest Manhattan run from a band point at x to a pin group of the bank."""
+    low, high = pin_span(bank, group)
+    nearest = 0.0 if low <= x <= high else min(abs(x - low), abs(x - high))
+    farthest = max(abs(x - low), abs(x - high))
+    return nearest + BAND_REACH_MIN, farthest + BAND_REACH_MAX
+
+
+def runs(sources):
+    """Shortest and longest run over every bank, to each (point, pin group) that sources gives for it."""
+    found = [reach(x, bank, group) for bank in range(BANKS) for x, group in sources(bank)]
+    shortest = min(run[0] for run in found)
+    longest = max(run[1] for run in found)
+    if longest > HOP_LIMIT:
+        sys.exit(f"budgets: a run of {longest:.0f} um is longer than a hop of {HOP_LIMIT:.0f} um")
+    return shortest, longest
+
+
+def input_budget(shortest, longest):
+    late = CLOCK_TO_OUTPUT + WIRE_SLOW * longest + SKEW
+    early = FAST_SCALE * (CLOCK_TO_OUTPUT + WIRE_FAST_SLOW * shortest) - SKEW
+    return late, max(early, 0.0)
+
+
+def output_budget(shortest, longest, logic):
+    late = WIRE_SLOW * longest + logic + SETUP + SKEW
+    early = HOLD + SKEW - FAST_SCALE * WIRE_FAST_SLOW * shortest
+    return late, early
+
+
+def budgets():
+    station = lambda port: (2 * port + 1) * pitch() - CHANNEL / 2
+    centre = (BANKS * pitch() - CHANNEL) / 2
+    above = lambda bank: (bank * pitch() + BANK_WIDTH / 2)
+
+    request = runs(lambda bank: [(station(port), f"req{port}") for port in range(PORTS)])
+    credit = runs(lambda bank: [(station(port), f"req{port}") for port in range(PORTS)])
+    arbiter = runs(lambda bank: [(centre, "response")])
+    response = runs(lambda bank: [(above(bank), "response")])
+    reset = runs(lambda bank: [(above(bank), "control")])
+    within_hop = (BAND_REACH_MIN, HOP_LIMIT)
+
+    # The chains of one bank run on through the top, from scan_out[c] to
+    # scan_in[c+1] beside the bank's own pins, so the far end of each scan
+    # port is this bank again.
+    chain = (BAND_REACH_MIN, BAND_REACH_MAX)
+    late, early = input_budget(*chain)
+    chain_in = (late + CHAIN_INSIDE, early)
+    chain_out = output_budget(*chain, CHAIN_INSIDE)
+
+    rows = [
+        ("request", "input", "req*_valid, req*_data: broadcast hop from the request stations",
+         request, input_budget(*request)),
+        ("reset", "input", "rst_n: last reset stage, in the band above the bank",
+         reset, input_budget(*reset)),
+        ("return_grant", "input", "ret_grant: registered grant of the return arbiter",
+         arbiter, input_budget(*arbiter)),
+        ("scan_enable", "input", "scan_en: from the top's port through the band, within one hop",
+         within_hop, input_budget(*within_hop)),
+        ("scan_in", "input", "scan_in: a chain of this bank, or the top's port",
+         chain, chain_in),
+        ("credit", "output", "credit: to the credit counters of the tile ports",
+         credit, output_budget(*credit, CREDIT_LOGIC)),
+        ("conflict", "output", "conflict: to a conflict counter within one hop",
+         within_hop, output_budget(*within_hop, COUNTER_LOGIC)),
+        ("return_report", "output", "ret_valid, ret_port0, ret_port1: to the return arbiter",
+         arbiter, output_budget(*arbiter, ARBITER_LOGIC)),
+        ("response", "output", "rsp_*: to the return station above the bank",
+         response, output_budget(*response, 0.0)),
+        ("scan_out", "output", "scan_out: the next chain of this bank, or the top's port",
+         chain, chain_out),
+    ]
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port budgets of the bank partition")
+    parser.add_argument("--out", default="constraints/ncs_bank_budgets.tcl")
+    parser.add_argument("--toml", action="store_true", help="print the [[timing.port]] entries instead")
+    args = parser.parse_args()
+
+    rows = budgets()
+    if args.toml:
+        for group, direction, meaning, _, (late, early) in rows:
+            names = ", ".join(f'"{name}"' for name in PORT_NAMES[group])
+            print(f"[[timing.port]]\nname = [{names}]")
+            print(f"{direction}_ns = [{early / 1000:.4f}, {late / 1000:.4f}]")
+            print(f'driver = "{DRIVER}"\nload_ff = {LOAD_FF}\n')
+        print(f'[[timing.port]]\nname = "*"\ndriver = "{DRIVER}"\nload_ff = {LOAD_FF}')
+        return
+    lines = [
+        "# Generated by scripts/budgets.py: change the generator and run it again, never this file.",
+        "# Delays in ps from the mean clock arrival at the bank's registers, for all eight bank positions.",
+        "",
+    ]
+    for group, direction, meaning, (shortest, longest), (late, early) in rows:
+        lines.append(f"# {meaning}; runs of {shortest:.0f} to {longest:.0f} um")
+        lines.append(f"set bank_budget({group}.{direction}.max) {late:.1f}")
+        lines.append(f"set bank_budget({group}.{direction}.min) {early:.1f}")
+        lines.append("")
+    Path(args.out).write_text("\n".join(lines))
+
+    print(f"{'group':14s} {'side':6s} {'run um':>12s} {'max ps':>7s} {'min ps':>7s} {'bank ps':>8s}")
+    for group, direction, _, (shortest, longest), (late, early) in rows:
+        inside = PERIOD - UNCERTAINTY - late
+        print(f"{group:14s} {direction:6s} {shortest:5.0f} {longest:5.0f} {late:7.1f} {early:7.1f} {inside:8.1f}")
+
+
+if __name__ == "__main__":
+    main()
