@@ -13,11 +13,11 @@ FUNCTION = "lock,design,bench,mutants"
 GROUPS = [
     [
         ("top function", ["signoff", "run", "signoff/ncs_top.toml", "--only", FUNCTION,
-                          "--out", "build/signoff/ci_top_function"]),
+                          "--out", "build/signoff/ci_top_function", "-j", "4"]),
     ],
     [
         ("bank function", ["signoff", "run", "signoff/ncs_bank.toml", "--only", FUNCTION,
-                           "--out", "build/signoff/ci_bank_function"]),
+                           "--out", "build/signoff/ci_bank_function", "-j", "4"]),
     ],
     [
         ("bank flow to placement", ["make", "bank-gpl"]),
