@@ -83,6 +83,10 @@
     {
       "name": "fakeram_256x128",
       "model": "sim/fakeram_256x128.v"
+    },
+    {
+      "name": "ncs_bank",
+      "model": "rtl/ncs_bank.sv"
     }
   ],
   "platform": "asap7",
