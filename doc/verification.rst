@@ -313,7 +313,8 @@ all modules and 20 of 20 in control logic at the top, and 29 of 30 and 20 of
 20 at the bank. Line and branch coverage were 100% at both levels (448 lines
 and 189 branches at the top, 168 and 55 at the bank).
 
-The first draw left four survivors. Three of them are now caught:
+The first draw left four survivors. Three of them are now caught by
+``ncs_tb``:
 
 - Survivor 3 at the top, bit 2 of port 0's round-robin mask in the return
   arbiter stuck at 0 in ``|masked``. When bank 2 is the only requesting bank
@@ -332,14 +333,91 @@ The first draw left four survivors. Three of them are now caught:
   reserved op becomes a masked update. The blocked bank part of ``credits``
   catches it through the edge flags, the read data and ``ERROR``.
 
-Survivor 26 at the bank, the inverted edge term of the bank pipeline, still
-survives. Yosys unrolls the grant loop and the inversion falls on its last
-step, the one for queue 3. Every port 3 request that the bank grants then
-carries the edge flag. Queue 3 never holds an edge read, because tile 3 sends
-its snapshot as a plain read, and the collection buses pass the edge flag to
-the edge unit only for ports 0 to 2. The mutant therefore changes the bank's
-``rsp_edge`` but no port of ``ncs_top``, and a bench that sees only those
-ports cannot catch it. The bank's bar of 26 of 30 allows it.
+Survivor 26 at the bank, the inverted edge term of the bank pipeline, cannot
+be seen from the store's ports. Yosys unrolls the grant loop and the inversion
+falls on its last step, the one for queue 3, so every port 3 response that the
+bank returns carries the inverted edge flag. Queue 3 never holds an edge read,
+because tile 3 sends its snapshot as a plain read, and the collection buses
+pass the edge flag to the edge unit only for ports 0 to 2. The bank testbench
+(below) catches it in each of its three runs at cycle 93, on the first plain
+read of port 3, where ``rsp_edge`` is 1 and must be 0. With that bench the
+bank's mutant check catches 30 of 30 over all modules and 20 of 20 in control
+logic, and no new survivor appears.
+
+Bank testbench
+--------------
+
+``tb/ncs_bank_tb.sv`` (module ``ncs_bank_tb``) instantiates ``ncs_bank`` once
+as ``dut`` and checks every output at the bank's own ports but ``scan_out``.
+It is written from the plan (Argyle-NCS plan, sections Pipeline and Bank
+partition) and the interface note, without reference to the bank's RTL. The
+bank's sign-off configuration lists it as an extra bench, so it counts for
+mutants and coverage, though not at a release.
+
+The bench writes the four queues and holds ``QUEUE_DEPTH`` credits per queue,
+as a tile port does, so it never writes a full queue. It drives ``ret_grant``
+as the return arbiter would: only when the reported head exists, with the
+second entry taken as the head in the cycle after a grant, and with random
+gaps and pauses. A ``credit`` pulse shows which head was granted in the cycle
+before, and the bench applies each grant in that order to a reference memory
+with the rules of ``Store`` in the model (byte-mask merge, known bytes only,
+zero data for a void read, the context word for an edge read). In every cycle
+it checks:
+
+- each response, one cycle after ``ret_grant``, against the oldest read
+  granted and not returned: port, tag, data and edge flag, which must be set
+  for an edge read and clear for a plain or void read at every port,
+- the granted queue and ``conflict`` against the arbiter rules. A head waits
+  while an update of its resource is in W or, for a read, while the response
+  FIFO and stage R hold four reads. The grant goes round robin from the
+  pointer, which stays on a head that was passed over,
+- ``ret_valid``, ``ret_port0`` and ``ret_port1`` against the two oldest reads,
+  counting the read granted in the cycle before,
+- at most one ``credit`` bit per cycle, one pulse for each request written,
+  and every credit back after each drain,
+- ``rsp_valid``, ``ret_valid``, ``credit`` and ``conflict`` low in reset.
+
+Where the plan leaves a point open, the bench takes these readings:
+
+- A response FIFO entry that leaves under ``ret_grant`` still holds its slot in
+  that cycle, as the plan's wording says and the RTL does.
+- The pointer is unknown after a reset until a grant with every head eligible
+  places it, and until then any eligible head may be granted.
+- Bytes of updates still queued or granted within four cycles of a reset
+  become unknown, because they may or may not have been written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - cycles
+     - run time
+   * - ``+test=traffic +seed=1``
+     - Every op alone at every port, update then read in the next cycle (the
+       read meets the word in W) from one queue and from two, two updates of
+       one word from each of the four queues at once, reads at every queue at
+       once, and the response FIFO held full while every queue fills. Then a
+       full write and read-back of all 128 columns and 24 phases of random
+       traffic on a few shared words with few return gaps.
+     - 2,861
+     - 0.05 s
+   * - ``+test=stall +seed=2``
+     - The same directed part, then random traffic with sparse ``ret_grant``
+       and pauses of 8 to 31 cycles, so that reads wait for slots while
+       updates pass.
+     - 5,466
+     - 0.09 s
+   * - ``+test=reset +seed=3``
+     - The same directed part, with a one-cycle reset while the response FIFO
+       and all four queues are full, then random traffic with resets of 1 to
+       5 cycles in mid-traffic. Requests not yet sent wait through each reset.
+     - 1,952
+     - 0.04 s
+
+Every run ends by reading back each word of its six columns. Run times are
+Verilator's CPU times in the sign-off tool's mutant check. The runs pass with
+the package's ``QUEUE_DEPTH`` set to 2 and to 4 in a scratch copy of the RTL.
 
 Decisions
 ---------
@@ -387,5 +465,7 @@ Not checked
   chains.
 - Exact ``CONFLICT_B`` counts under sustained traffic, and saturation.
 - The round-robin order of the bank arbiter and of the return arbiter beyond
-  the latency bounds above, since the interface leaves grant order free.
-- The edge flag of a port 3 response, which reaches no port of the store.
+  the latency bounds above, since the interface leaves grant order free. The
+  bank testbench checks the bank arbiter's order at the bank.
+- The edge flag of a port 3 response at the store's ports, which it never
+  reaches. The bank testbench checks it at the bank.

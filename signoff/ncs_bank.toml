@@ -22,6 +22,12 @@ model = ["sim/fakeram7_128x64.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+[[extra_bench]]
+top = "ncs_bank_tb"
+files = ["tb/ncs_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=traffic +seed=1", "+test=stall +seed=2", "+test=reset +seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
