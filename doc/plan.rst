@@ -377,8 +377,10 @@ one row of the eight partitions and a thin south margin.
      - about 900 x 140 um
      - 884 um plus the west end, 15 + 115 + 10 um tall; 6.4 to 1
 
-The measured figures of each build are in the run records, and the outline is
-set from them at RTL freeze.
+The first placed bank (run bank-12) is 97.2 x 117.45 um at 54.7%, with 12,514
+cells after synthesis at depth 6 and 15,573 after the clock tree. The
+measured figures of each build are in the run records, and the outline is set
+from them at RTL freeze.
 
 Each partition stands on the same vertical grid, so one abstract serves all
 eight. Inside a bank the two line macros stand against the south edge, one on
