@@ -1,74 +1,75 @@
-# Top level: make top-synth top-floorplan top-place top-clock. bank-views
-# writes the partition's abstract and timing views for the top. Stages run
-# through flow/stage.sh, so each runs again only when the contents of its
-# inputs or settings change.
-
-top_dir = $(BUILD)/ncs_top
-top_setup = flow/ncs_top/setup.tcl
+# SETTINGS
+# The top runs on its own pinned thread count, whatever THREADS says.
 top_threads ?= 4
 top_period_ps ?= 943.4
+top_dir = $(BUILD)/ncs_top
+top_setup = flow/ncs_top/setup.tcl
 top_rtl ?= rtl/ncs_pkg.sv $(filter-out rtl/ncs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 top_constraints = constraints/ncs_common.tcl constraints/ncs_top_func.sdc constraints/ncs_top_shift.sdc
 top_library = flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/reports.tcl \
   flow/ncs_top/checks.tcl flow/ncs_top/reports.tcl
-top_tools = $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 top_openroad = openroad -no_init -no_splash -threads $(top_threads) -exit
+top_env = FLOW_DIR=flow BLOCK_BUILD=$(top_dir) VIEW_DIR=$(bank_view_dir) BLOCK_RTL="$(top_rtl)" \
+  THREADS=$(top_threads) PERIOD_PS=$(top_period_ps)
+top_settings = $(flow_tools) FLOW_HOME=$(FLOW_HOME) PERIOD_PS=$(top_period_ps) RTL=$(top_rtl) \
+  THREADS=$(top_threads)
 
 # PARTITION VIEWS
-# Until the bank is placed, its views come from a floorplan of its netlist,
-# made by the bank's own floorplan script in the top's build folder.
+# bank_view_db, the bank's database that the views are written from, is set
+# beside the bank's stages. Until the bank is placed it is a floorplan of the
+# bank's netlist, made by the bank's own floorplan script in the top's build
+# folder.
 bank_view_dir = $(BUILD)/ncs_bank
 bank_standin_dir = $(top_dir)/bank_standin
-bank_view_db ?= $(firstword $(wildcard $(BUILD)/ncs_bank/3_place.odb) $(bank_standin_dir)/2_floorplan.odb)
 bank_clock_tree = $(if $(filter 4_% 5_% 6_%,$(notdir $(bank_view_db))),1,0)
 bank_views = $(bank_view_dir)/ncs_bank.lef $(foreach tag,SS FF TT,$(bank_view_dir)/ncs_bank_$(tag).lib)
 bank_view_env = FLOW_DIR=flow VIEW_DIR=$(bank_view_dir) BANK_DB=$(bank_view_db) \
   BANK_CLOCK_TREE=$(bank_clock_tree) THREADS=1
 
-top_env = FLOW_DIR=flow BLOCK_BUILD=$(top_dir) VIEW_DIR=$(bank_view_dir) BLOCK_RTL="$(top_rtl)" \
-  THREADS=$(top_threads) PERIOD_PS=$(top_period_ps)
-top_settings = $(top_tools) FLOW_HOME=$(FLOW_HOME) PERIOD_PS=$(top_period_ps) RTL=$(top_rtl) THREADS=$(top_threads)
-
 .PHONY: bank-views top-synth top-floorplan top-place top-clock
 
 $(bank_standin_dir)/2_floorplan.odb: $(BUILD)/ncs_bank/1_synth.v
 	@mkdir -p $(bank_standin_dir)/reports
-	@flow/stage.sh $(bank_standin_dir) 2_floorplan $@ "$(top_settings)" \
-	  $< flow/ncs_bank/floorplan.tcl flow/ncs_bank/setup.tcl flow/lib/platform.tcl flow/lib/checks.tcl \
-	  flow/lib/scan.tcl constraints/ncs_common.tcl $(sort $(wildcard constraints/ncs_bank_*)) -- \
+	@$(flow_stage) $(bank_standin_dir) 2_floorplan $@ "$(top_settings)" \
+	  $< flow/ncs_bank/floorplan.tcl flow/ncs_bank/setup.tcl $(flow_library) \
+	  constraints/ncs_common.tcl $(sort $(wildcard constraints/ncs_bank_*)) -- \
 	  sh -c "cp $< $(bank_standin_dir)/1_synth.v && env FLOW_DIR=flow BLOCK_BUILD=$(bank_standin_dir) \
 	    BLOCK_RTL= THREADS=$(top_threads) $(top_openroad) flow/ncs_bank/floorplan.tcl"
 
+# One view a session: with several corners loaded, every view would get the
+# slow corner's clock-to-output times.
 bank-views: $(bank_view_db)
 	@for view in lef slow fast typical; do \
 	  case $$view in lef) product=ncs_bank.lef ;; slow) product=ncs_bank_SS.lib ;; \
 	    fast) product=ncs_bank_FF.lib ;; typical) product=ncs_bank_TT.lib ;; esac; \
-	  flow/stage.sh $(top_dir) bank_view_$$view $(bank_view_dir)/$$product \
+	  $(flow_stage) $(top_dir) bank_view_$$view $(bank_view_dir)/$$product \
 	    "$(top_settings) VIEW=$$view SOURCE=$(bank_view_db) TREE=$(bank_clock_tree)" \
-	    $(bank_view_db) flow/ncs_top/bank_abstract.tcl flow/ncs_top/bank_abstract.sdc \
+	    $(bank_view_db) $(wildcard $(basename $(bank_view_db)).spef) \
+	    flow/ncs_top/bank_abstract.tcl flow/ncs_top/bank_abstract.sdc \
 	    $(top_setup):DESIGN,SYNTHESIS flow/lib/platform.tcl constraints/ncs_common.tcl -- \
 	    env $(bank_view_env) VIEW=$$view $(top_openroad) flow/ncs_top/bank_abstract.tcl || exit 1; \
 	done
 
+# STAGES
 top-synth:
-	@flow/stage.sh $(top_dir) 1_synth $(top_dir)/1_synth.v "$(top_settings)" \
+	@$(flow_stage) $(top_dir) 1_synth $(top_dir)/1_synth.v "$(top_settings)" \
 	  $(top_rtl) flow/ncs_top/synth.tcl $(top_setup):DESIGN,SYNTHESIS flow/lib/platform.tcl -- \
 	  env $(top_env) yosys -c flow/ncs_top/synth.tcl
 
 top-floorplan: top-synth bank-views
-	@flow/stage.sh $(top_dir) 2_floorplan $(top_dir)/2_floorplan.odb "$(top_settings)" \
+	@$(flow_stage) $(top_dir) 2_floorplan $(top_dir)/2_floorplan.odb "$(top_settings)" \
 	  $(top_dir)/1_synth.v $(bank_views) flow/ncs_top/floorplan.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,SCAN $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/floorplan.tcl
 
 top-place: top-floorplan
-	@flow/stage.sh $(top_dir) 3_place $(top_dir)/3_place.odb "$(top_settings)" \
+	@$(flow_stage) $(top_dir) 3_place $(top_dir)/3_place.odb "$(top_settings)" \
 	  $(top_dir)/2_floorplan.odb $(bank_views) flow/ncs_top/place.tcl flow/ncs_top/picture.py \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/place.tcl
 
 top-clock: top-place
-	@flow/stage.sh $(top_dir) 4_cts $(top_dir)/4_cts.odb "$(top_settings)" \
+	@$(flow_stage) $(top_dir) 4_cts $(top_dir)/4_cts.odb "$(top_settings)" \
 	  $(top_dir)/3_place.odb $(bank_views) flow/ncs_top/clock.tcl flow/ncs_top/picture.py \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/clock.tcl

@@ -11,3 +11,16 @@ bank-09,00fef7f+,cts,63.7,1.7,0.0,2.3,,,3363.4,18713,ncs_bank/bank-08.rst
 bank-10,00fef7f+,cts,27.9,6.4,0.0,8.7,,,3168.0,16998,ncs_bank/bank-08.rst
 bank-11,00fef7f+,cts,60.2,-4.4,-13.0,8.1,,,3006.5,15573,ncs_bank/bank-08.rst
 bank-12,6ff9199+,cts,60.2,1.9,0.0,8.1,,,3006.6,15573,ncs_bank/bank-08.rst
+top-01,00fef7f+,place,-139.1,-139.1,-7355.1,,,,,,ncs_top/top-01.rst
+top-02,00fef7f+,place (failed),,,,,,,,,ncs_top/top-01.rst
+top-03,00fef7f+,place,-67.3,-67.3,-5763.5,3.6,,,4232.5,,ncs_top/top-01.rst
+top-04,00fef7f+,place (failed),,,,,,,,,ncs_top/top-04.rst
+top-05,00fef7f+,place (stopped),,,,,,,,,ncs_top/top-04.rst
+top-06,00fef7f+,place (failed),,,,,,,,,ncs_top/top-04.rst
+top-07,3b70314+,place,-24.7,-24.7,-154.3,3.5,,,4314.4,36061,ncs_top/top-04.rst
+top-08,062f16b+,place,23.9,23.9,0.0,3.5,,,4302.7,35980,ncs_top/top-08.rst
+top-09,062f16b+,place,86.1,86.1,0.0,3.7,,,4254.3,35598,ncs_top/top-09.rst
+top-10,3dd1a7c+,cts (stopped),86.1,,,,,,,,ncs_top/top-10.rst
+top-11,3dd1a7c+,cts,-17.9,-110.5,-10207.7,-141.1,,,4507.7,36712,ncs_top/top-10.rst
+bank-13,3dd1a7c+,grt (stopped),60.2,-7.6,-31.0,10.0,0,,2925.0,14448,ncs_bank/bank-13.rst
+bank-14,3dd1a7c+,final,60.2,18.6,0.0,8.5,0,0,2915.8,14337,ncs_bank/bank-14.rst

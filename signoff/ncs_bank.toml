@@ -14,6 +14,12 @@ sdc = ["constraints/ncs_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/ncs_bank_shift.sdc"]
 
+# Power over the sustained workload only, as the bench marks it
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]

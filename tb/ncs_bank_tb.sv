@@ -145,7 +145,7 @@ module ncs_bank_tb;
   int           count_full_fifo;
   int           count_resets;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;

@@ -354,6 +354,14 @@ module ncs_tb;
   end
 
   // SETUP
+  // The design's own assertions wait until both resets have reached every
+  // unit, because a gate-level run starts its registers at random values.
+  initial begin
+    $assertoff;
+    #18.0;
+    $asserton;
+  end
+
   initial begin
     finished = 0;
     startup = 1;

@@ -121,3 +121,32 @@ proc check_legal {} {
     error "placement: $violations violations"
   }
 }
+
+# Each row covered end to end by cells, taps and fill
+proc check_rows_filled {} {
+  set block [ord::get_db_block]
+  set covered {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set gaps 0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    set x [$area xMin]
+    if {[dict exists $covered [$area yMin]]} {
+      foreach span [lsort -integer -index 0 [dict get $covered [$area yMin]]] {
+        lassign $span left right
+        if {$right <= $x || $left >= [$area xMax]} continue
+        if {$left > $x} { incr gaps }
+        set x [expr {max($x, $right)}]
+      }
+    }
+    if {$x < [$area xMax]} { incr gaps }
+  }
+  if {$gaps} {
+    error "fill: $gaps gaps left in the rows"
+  }
+}

@@ -38,6 +38,11 @@ proc cell_libs {vts corner} {
   return $files
 }
 
+proc cell_gds {vts} {
+  global platform_dir
+  return [lmap vt $vts { set file $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $vt]_220121a.gds }]
+}
+
 # The fakerams have one view only, at the typical corner.
 proc macro_lefs {masters} {
   global platform_lef_dir

@@ -20,7 +20,7 @@ proc cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
   return [expr {$area / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}]
@@ -131,4 +131,12 @@ proc estimate_ir_drop {nets voltage corner macro_power folder} {
     lappend drops $net [expr {100 * $worst / $voltage}]
   }
   return $drops
+}
+
+# Markers in a detailed router's DRC report, one "violation type" line each
+proc route_markers {file} {
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
 }

@@ -51,17 +51,53 @@ proc scan_flops {} {
   return $flops
 }
 
-# Flops are stitched branch by branch of the clock (the clock net at their
-# CLK pin, the root or a clock gate's output), so that a chain rarely steps
-# between branches, where the skew and the derates of the tree below their
-# common root would ask for hold buffers. Within a branch the flops follow a
-# serpentine over strips of the core, north first, and branches follow one
-# another in the order of their centres on the same serpentine. The sequence
-# is then cut into equal chains, each from scan_in[c] to scan_out[c]. ASAP7
-# scan flops have QN only, so every stage inverts.
+# Flops are stitched branch by branch of the clock, so that a chain rarely
+# steps between branches, where the skew and the derates of the tree below
+# their common root would ask for hold buffers. A branch is the tree below the
+# root or below a clock gate's output. Once the tree is built, the flops of a
+# branch are also kept together by leaf net, since two leaves of one branch
+# differ by a few picoseconds and by the derates of one or two levels. Flops,
+# leaves and branches each follow a serpentine over strips of the core, north
+# first, by location and by centre. The sequence is then cut into equal
+# chains, each from scan_in[c] to scan_out[c]. ASAP7 scan flops have QN only,
+# so every stage inverts.
 proc serpentine_key {x y top strip} {
   set band [expr {($top - $y) / $strip}]
   return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
+# The net above the clock buffers and inverters that lead to a leaf net
+proc clock_branch {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# Each group as {band x name items}, in serpentine order of the group centres
+proc serpentine_groups {groups top strip} {
+  set sorted {}
+  dict for {name items} $groups {
+    set xs [lmap item $items { lindex $item end-1 }]
+    set ys [lmap item $items { lindex $item end }]
+    set centre [serpentine_key [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $top $strip]
+    lappend sorted [list {*}$centre $name $items]
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $sorted]]]
 }
 
 proc stitch_scan_chains {chains strip} {
@@ -71,29 +107,35 @@ proc stitch_scan_chains {chains strip} {
 
   set branches {}
   foreach flop [scan_flops] {
-    set clock [[[$flop findITerm CLK] getNet] getName]
+    set leaf [[$flop findITerm CLK] getNet]
     lassign [$flop getLocation] x y
-    dict lappend branches $clock [list {*}[serpentine_key $x $y $top $strip] [$flop getName] $flop]
+    dict set branches [[clock_branch $leaf] getName] [$leaf getName] [$flop getName] [list $flop $x $y]
   }
 
-  set sorted {}
-  dict for {clock flops} $branches {
-    set xs [lmap flop $flops { lindex [[lindex $flop 3] getLocation] 0 }]
-    set ys [lmap flop $flops { lindex [[lindex $flop 3] getLocation] 1 }]
-    set centre [serpentine_key [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $top $strip]
-    set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
-    lappend sorted [list {*}$centre $clock $flops]
-  }
   set order {}
-  foreach branch [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $sorted]]] {
-    lappend order {*}[lindex $branch 3]
+  set leaf_count 0
+  dict for {branch leaves} $branches {
+    dict for {leaf flops} $leaves {
+      dict set branches $branch $leaf [lmap {name flop} $flops { list {*}[serpentine_key {*}[lrange $flop 1 2] $top $strip] $name {*}$flop }]
+    }
+  }
+  set branch_groups {}
+  dict for {branch leaves} $branches {
+    dict set branch_groups $branch [concat {*}[dict values $leaves]]
+  }
+  foreach branch [serpentine_groups $branch_groups $top $strip] {
+    set name [lindex $branch 2]
+    foreach leaf [serpentine_groups [dict get $branches $name] $top $strip] {
+      set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [lindex $leaf 3]]]]
+      lappend order {*}[lmap flop $flops { lindex $flop 3 }]
+      incr leaf_count
+    }
   }
   set count [llength $order]
   if {$count < $chains} {
     error "scan: $count scan flops for $chains chains"
   }
-  puts "scan: [dict size $branches] clock branches"
+  puts "scan: [dict size $branches] clock branches, $leaf_count leaf nets"
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
@@ -111,21 +153,54 @@ proc stitch_scan_chains {chains strip} {
     }
 
     for {set index $first} {$index <= $last} {incr index} {
-      set flop [lindex $order $index 3]
+      set flop [lindex $order $index]
       set input [$flop findITerm SI]
       $input disconnect
       $input connect $previous
       set previous [[$flop findITerm QN] getNet]
     }
 
-    # The port's tie-off goes, and the last output drives the port
+    # The port's tie-off or old buffer goes, and the last output drives the port
     set old [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
     if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
-      odb::dbNet_destroy $old
+      set drivers [lmap iterm [$old getITerms] { $iterm getInst }]
+      if {![llength $drivers] || [regexp {^(TIE|BUF)} [[[lindex $drivers 0] getMaster] getName]]} {
+        foreach inst $drivers { odb::dbInst_destroy $inst }
+        odb::dbNet_destroy $old
+      }
     }
     puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+  }
+}
+
+# A buffer between each scan port and its flop, on the top row under the pin,
+# since a port must meet buffers only. Placement legalizes them afterwards.
+proc buffer_scan_ports {chains master_name} {
+  set block [ord::get_db_block]
+  set master [find_master $master_name]
+  set row_top [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach {port side} [list "scan_in\[$chain\]" in "scan_out\[$chain\]" out] {
+      set bterm [$block findBTerm $port]
+      set outer [$bterm getNet]
+      set inner [odb::dbNet_create $block "scan_${side}_${chain}_buffered"]
+      set buffer [odb::dbInst_create $block $master "scan_${side}_buffer_$chain"]
+      if {$side eq "in"} {
+        foreach iterm [$outer getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+      } else {
+        $bterm disconnect
+        $bterm connect $inner
+      }
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $inner
+      set pin [$bterm getBBox]
+      $buffer setLocation [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}] $row_top
+      $buffer setPlacementStatus PLACED
+    }
   }
 }

@@ -56,11 +56,19 @@ set macro_power {fakeram_256x128 0.002 fakeram7_128x64 0.0008}   ;# W each, the 
 # CLOCK
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx1_ASAP7_75t_SL
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 50.0                ;# ps before the registers' mean arrival, slow corner
 set clock_cluster_size 20
 set clock_cluster_diameter 50           ;# um
+
+# ROUTING
+set route_adjustment 0.25               ;# capacity taken off M2 to M5 in global routing
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_chains 4
 set scan_strip 5.4                      ;# um, height of one serpentine strip
+set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

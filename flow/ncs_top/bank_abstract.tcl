@@ -31,11 +31,15 @@ foreach lib [concat [cell_libs $vts $view] [macro_libs $partition_macros]] {
 read_sdc $::env(FLOW_DIR)/ncs_top/bank_abstract.sdc
 set_platform_rc
 
+# Parasitics extracted from the routed block, else estimated from its placement
+set spef [file rootname $::env(BANK_DB)].spef
 set placed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { incr placed }
 }
-if {$placed > 0} {
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$placed > 0} {
   estimate_parasitics -placement
 }
 if {$::env(BANK_CLOCK_TREE)} {

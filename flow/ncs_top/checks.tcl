@@ -1,5 +1,3 @@
-# Constraint checks of the top level
-
 # The partition's chains are stitched in its placement. A view of an earlier
 # stage drives scan_out from no register, so those ports alone may stay
 # unconstrained.
@@ -46,4 +44,22 @@ proc check_crossings_bounded {clock_a clock_b} {
   if {$loose} {
     error "constraints: $loose crossing endpoints without a set_max_delay bound"
   }
+}
+
+# The share of SLVT cells against the specification's limit
+proc check_slvt_share {limit} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} continue
+    incr total
+    if {$vt eq "SL"} { incr slvt }
+  }
+  set share [expr {100.0 * $slvt / max($total, 1)}]
+  if {$share > $limit} {
+    error [format "cells: %.1f%% SLVT, more than %.1f%%" $share $limit]
+  }
+  puts [format "cells: %.1f%% SLVT, at most %.1f%%" $share $limit]
 }

@@ -83,14 +83,14 @@ for {set index 0} {$index < $partition_count} {incr index} {
 set band_y [expr {$bank_y + $bank_height}]
 
 # UNIT REGIONS
-# Each tile port stands in the top rows of the band, under its own pins. The
-# return arbiter keeps its one-cycle grant loop compact at the band's centre,
-# below the ports, and the edge unit stands in the south margin, next to the
-# loop-filter engine's pins. The detailed placer keeps every other cell out
-# of a region, so the rest of the band stays free for the return stations,
-# which follow their banks' response pins, and for the collection buses, and
-# the rows along the south edge for the port and repair buffers, which join
-# no region.
+# The band is cut in three. Each tile port stands in its top rows, under its
+# own pins, and each return station in its bottom rows, over its bank's
+# response pins. The middle rows hold the return arbiter at the centre, where
+# its one-cycle grant loop stays compact, and the collection buses. The edge
+# unit stands in the south margin, next to the loop-filter engine's pins. The
+# detailed placer keeps every other cell out of a region, so the middle rows,
+# the channels and the rows along the south edge stay free for the cells
+# that join no region, the port and repair buffers among them.
 proc unit_region {name box prefix} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -122,12 +122,23 @@ for {set port 0} {$port < 4} {incr port} {
     $port $count $x0 $x1 $port_bottom $band_top]
 }
 
+set station_bottom [expr {$band_y + $halo}]
+set station_top [expr {$station_bottom + $station_rows}]
+# Instance names keep the netlist's escaped brackets.
+for {set index 0} {$index < $partition_count} {incr index} {
+  set x0 [lindex $bank_x $index]
+  set x1 [expr {$x0 + $bank_width}]
+  set count [unit_region station$index [list $x0 $station_bottom $x1 $station_top] \
+    "g_station\\\[$index\\\].u_station/"]
+  lappend region_report [format "station %d: %d cells, x %.3f to %.3f um, y %.3f to %.3f um" \
+    $index $count $x0 $x1 $station_bottom $station_top]
+}
+
 set x0 [expr {$die_width / 2 - $arbiter_width / 2}]
 set x1 [expr {$x0 + $arbiter_width}]
-set y0 [expr {$band_y + $halo}]
-set count [unit_region arbiter [list $x0 $y0 $x1 $port_bottom] u_return_arbiter/]
+set count [unit_region arbiter [list $x0 $station_top $x1 $port_bottom] u_return_arbiter/]
 lappend region_report [format "u_return_arbiter: %d cells, x %.3f to %.3f um, y %.3f to %.3f um" \
-  $count $x0 $x1 $y0 $port_bottom]
+  $count $x0 $x1 $station_top $port_bottom]
 
 set x0 [expr {[lindex $bank_x 2] - $channel_width / 2 - $edge_reach}]
 set x1 [expr {[lindex $bank_x 6] - $channel_width / 2 + $edge_reach}]
@@ -290,7 +301,7 @@ puts $report [format "die %.3f x %.3f um, %.2f to 1" $die_width $die_height [exp
 puts $report [format "north band %.3f um from y %.3f, south margin %.3f um, west end %.3f um, east end %.3f um" \
   $band $band_y $south_height $west_width $east_width]
 set previous_east {}
-foreach name $banks x $bank_x {
+foreach name $banks {
   set inst [$block findInst $name]
   set box [$inst getBBox]
   set line [format "%-8s %s at %.3f %.3f to %.3f %.3f" $name [$inst getOrient] \

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the placed top from the dump of dump_layout (flow/ncs_top/reports.tcl) as a PNG."""
-
 import struct
 import sys
 import zlib

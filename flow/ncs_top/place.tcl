@@ -27,7 +27,7 @@ set_false_path -from [get_ports scan_en]
 check_top_constraints
 
 set_platform_rc
-# The long hops run on M4 to M7, whose resistance is a third of the
+# The long hops run on M4 to M7, whose resistance is about half the
 # platform's average signal layer.
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -46,12 +46,17 @@ report_worst_slack -max -digits 1
 repair_design
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-estimate_parasitics -placement
+# With no path failing, repair_timing still counts every register as a
+# violating endpoint here and does not converge, so it runs only on a miss.
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  estimate_parasitics -placement
+}
 
 # DETAILED PLACEMENT
 detailed_placement
 check_legal
+check_slvt_share $slvt_limit
 estimate_parasitics -placement
 write_db $out/3_place.odb
 

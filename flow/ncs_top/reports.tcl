@@ -1,5 +1,3 @@
-# Timing and cell reports of the top level
-
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # Slack, cells and Vt mix of a stage, in the run table's terms
@@ -12,23 +10,32 @@ proc report_summary {stage file} {
   puts $summary "stage $stage"
   puts $summary [format "setup wns %.1f ps, tns %.1f ps (slow)" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $summary [format "hold wns %.1f ps (fast)" [sta::time_sta_ui [sta::worst_slack_corner fast min]]]
+  puts $summary [format "hold wns %.1f ps (fast)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
   puts $summary [format "cells %d, area %.1f um2, banks left out" $cells [cell_area]]
   puts $summary [vt_mix]
   close $summary
   puts [exec cat $file]
 }
 
-# Location of a pin's instance, or of a port, in um
-proc pin_location {pin} {
+# Location of a pin, or of a port, in um
+proc pin_xy {pin} {
   set block [ord::get_db_block]
   if {[get_property $pin is_port]} {
     set box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
-  } else {
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  return [format "(%.0f %.0f)" [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc pin_location {pin} {
+  return [format "(%.0f %.0f)" {*}[pin_xy $pin]]
 }
 
 # One line for each of the worst setup paths: slack, arrival, stages, the
@@ -128,13 +135,7 @@ proc dump_layout {file path_count} {
   foreach end [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
     set points {}
     foreach pin [lreverse [[$end path] pins]] {
-      if {[get_property $pin is_port]} {
-        set box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
-      } else {
-        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-      }
-      lappend points [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend points {*}[pin_xy $pin]
     }
     puts $dump "path [format %.1f [sta::time_sta_ui [$end slack]]] $points"
   }

@@ -13,17 +13,19 @@ set sdc_files [list constraints/ncs_top_func.sdc]
 set vts {LVT RVT SLVT}                  ;# the first gives the flops
 set synth_vts {LVT RVT}
 set synth_corner slow
-set keep_modules {ncs_tile_port ncs_return_station ncs_return_arbiter ncs_edge_unit}
+# The reset pipes are kept too, or synthesis merges the equal registers of
+# all 23 into one that drives the whole strip.
+set keep_modules {ncs_tile_port ncs_return_station ncs_return_arbiter ncs_edge_unit ncs_reset_pipe}
 set abc_script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load 3.898                      ;# fF, four BUFx2 inputs
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DHL* DLL*}
-set slvt_limit 0.28
 
 # FLOORPLAN
 set band_height 15.12                   ;# 56 rows above the partitions
 set south_margin 9.72                   ;# 36 rows under them
 set port_rows 6.48                      ;# 24 rows of the band for the tile ports
+set station_rows 2.7                    ;# 10 rows of the band for the return stations
 set arbiter_width 60.0
 set edge_reach 60.0                     ;# edge unit region beyond the outer boundaries
 set edge_rows 5.4                       ;# 20 rows of the south margin for the edge unit
@@ -45,7 +47,7 @@ set west_pin_layers {M4 M6}
 set corners {slow fast}
 set place_density 0.45
 set setup_margin 0.0
-set hold_margin 10.0                    ;# ps
+set slvt_limit 28.0                     ;# % of the cells, the specification's limit
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL* SDFL*}
 
 # CLOCK
@@ -54,6 +56,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 50           ;# um
 set min_clock_layer M4
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_depth 9.0                     ;# um from the north edge, in the band's middle rows
 
 # SCAN
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -30,7 +30,8 @@ read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions \
   --blackboxed-module $partition {*}$rtl_files
 hierarchy -check -top $design
 
-# The units that the floorplan places by region keep their own modules.
+# The units that the floorplan places by region, and the reset pipes, keep
+# their own modules.
 # Elaboration gives each instance a module of its own, named after its path.
 foreach module $keep_modules {
   if {[tee -q -s result.string select -count $module*] == 0} {

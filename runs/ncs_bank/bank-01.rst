@@ -9,7 +9,7 @@ the tree stage.
 Cell counts
 -----------
 
-The integrator chooses ``QUEUE_DEPTH`` from the count at synthesis, so we
+``QUEUE_DEPTH`` is chosen from the count at synthesis, so we
 synthesised the bank at every accepted depth with the flow's own script
 (LVT, RVT and SLVT, no adder map, ``synth -noabc`` and a delay-mapping ABC
 script).

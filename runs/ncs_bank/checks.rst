@@ -72,6 +72,30 @@ Each case ran the floorplan stage from a copy of ``flow/`` and
 The placement stage runs the same checks again before global placement and
 after stitching, and ``check_placement`` after legalization.
 
+Routing and fill
+----------------
+
+The checks that the routing, final and GDS stages added were each run once on
+a bad input, in a scratch session on copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - every row filled (``check_rows_filled``)
+     - the routed database of bank-14 before fill
+     - ``fill: 9335 gaps left in the rows``
+   * - router markers (``route_markers``)
+     - a report of two made-up markers in the router's format
+     - a count of 2, where the route stage stops on any count above zero, and 0 on the report of bank-14
+   * - thread count
+     - ``make bank-route THREADS=9``
+     - ``THREADS is 9: the flow runs on 1 to 8 threads.  Stop.``
+
+Overflow after global routing is the router's own stop and was not tried.
+
 Not checked
 -----------
 

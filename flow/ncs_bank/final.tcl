@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/reports.tcl
+source $::env(FLOW_DIR)/ncs_bank/setup.tcl
+set out $::env(BLOCK_BUILD)
+file mkdir $out/reports
+set_thread_count $::env(THREADS)
+
+# DESIGN
+read_platform $vts $macros $corners
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+# As in placement: scan_en free, its own paths out
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_legal
+check_rows_filled
+check_supplies {VDD VSS}
+
+# FINAL DATABASE
+write_db $out/6_final.odb
+write_def $out/6_final.def
+
+# REPORT
+# Extraction drops the router's patches, so it comes after the database and
+# the DEF are written. The one set of extraction rules serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_stage final $out/reports/6_final.txt
+report_clock_skew > $out/reports/6_final.skew

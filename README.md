@@ -1,0 +1,112 @@
+# Argyle-NCS
+
+Argyle-NCS is the neighbor context store of an 8K AV1/VVC decoder, in ASAP7 at
+1.06 GHz. It holds the above-row context and the loop-filter lines for frames
+up to 8,192 pixels wide, between four tile decoders on the north side and the
+loop-filter engine on the south side. The top level `ncs_top` is a strip about
+six times as long as it is tall, with a band of shared logic over a row of
+eight identical hardened bank partitions `ncs_bank`, each with two 128x64 and
+two 256x128 SRAM macros.
+
+![Placed top level](doc/images/ncs_top_place.png)
+
+*The top level after placement (run top-11): the eight bank partitions in one
+row, the tile ports in colour in the north band over their banks, the edge
+unit under the boundaries in the south margin. The routed bank is in
+doc/images/ncs_bank.png.*
+
+## Targets and results
+
+Figures come from the commit named in each row, and from the run named there
+(runs/runs.csv and the records under runs/). The SRAM timing rests on the
+kit's typical-only view of the fakeram macros, so every timing figure is an
+estimate until sign-off.
+
+| target | specification | measured | where |
+|---|---|---|---|
+| uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit 2fcb910 |
+| sustained workload | at least 3.2 accesses per cycle, half updates | 3.883 per cycle, 50.00% updates at depth 6; 3.658 at depth 4 | bench `workload` and `make workload-depth4`, commit 2fcb910 |
+| core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
+| core clock, bank, routed (flow's own timing) | 943.4 ps, hold also at FF | setup WNS +18.6 ps, hold +8.5 ps, no overflow, no router markers | run bank-14 |
+| core clock, top, placed | within about 5% (-47 ps) | WNS -17.9 ps, TNS -46.8 ps | run top-11 |
+| partition utilization | 54% | 54.7% placed, 56.9% routed | runs bank-12, bank-14 |
+| outline | strip about 6:1, channels at most 12 um | see runs/ncs_top | run top-11 |
+| partition layers | M1 to M5 | M1 to M5 | scripts/check_floorplan.py |
+| SLVT share | at most 28% of cells | bank 22.8% routed, top 0.3% placed | runs bank-14, top-11 |
+| static IR drop, bank | 1% of the 3% | 0.41% (flow estimate at default activity, not sign-off) | run bank-12 |
+| bank cells | about 20,000 (estimate) | 12,514 synthesized, 14,337 routed, at depth 6 | runs bank-12, bank-14 |
+| top cells | about 16,000 of its own (estimate) | 19,748 synthesized, 26,350 placed (taps left out) | run top-11 |
+| mutants | 85% of 30 and 70% of 20 | top 30 of 30, 20 of 20; bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit 2fcb910 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 2fcb910 |
+
+The runs are listed in runs/runs.csv with the commit that each started from;
+a `+` there means that flow files were changed after that commit, and they
+were committed in the commit that added the run's row.
+
+`QUEUE_DEPTH` is set to 6, the largest accepted depth, because even there the
+bank is below the planned cell count. Neither level is signed off. The bank
+is routed and its first whole `signoff run` has been made, with its misses in
+signoff/pending; the top is placed and has a first clock tree.
+
+## Status
+
+Closed:
+
+- Specification (doc/interface.rst, doc/plan.rst), design review table
+  (doc/design_review.rst), reference model (model/ncs_model.py).
+- RTL of both levels at full size, the top-level testbench and the bank's own
+  bench, mutants and coverage passing at both levels.
+- Constraints by mode and level, port budgets for the bank, the flow library,
+  and both levels placed on their designed floorplans.
+
+Open:
+
+- OPEN_ITEMS
+
+## Use
+
+The test command is `make check`, which CI runs through `.ci/run`. It runs,
+side by side: `signoff run --only lock,design,bench,mutants` at both levels,
+the bank's flow through placement, `signoff run --early` on the placed bank
+and on the top's synthesized netlist, and scripts/check_floorplan.py on the
+placed bank.
+
+| command | what it does |
+|---|---|
+| `make check` | the landing checks, about ten minutes |
+| `make bench` | the benches at both levels through `signoff` |
+| `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
+| `make bank-synth bank-floorplan bank-place bank-cts` | the bank's flow, stage by stage, into build/ncs_bank |
+| `make top-synth top-floorplan top-place` | the top's flow into build/ncs_top |
+| `make workload-depth4` | the sustained workload on a copy of the RTL at queue depth 4 |
+
+Each flow stage is redone only when the content of its inputs changes.
+`THREADS` (default 4) pins the thread count, so runs repeat exactly. Make
+`build/` a link to a folder outside the checkout if you want the results kept
+apart.
+
+## Tools
+
+The project needs these installed tools, and uses them where they lie:
+
+- `signoff`, the sign-off command, which judges every level. Only its
+  SIGNOFF PASS counts as signed off.
+- OpenROAD and OpenSTA, Yosys (with read_slang), Verilator, KLayout, and the
+  ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- rumur for `make model`, and Python 3 with its standard library.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| sim/ | the project's plain-write models of both SRAM macros, and a model of the clock gate for runs outside `signoff` |
+| tb/ | the top-level testbench and the bank's own bench |
+| model/ | the Python reference model, the case generator and the Murphi models |
+| tests/cases/ | generated stimulus and expected words |
+| constraints/ | SDC by level and mode, and the generated bank budgets |
+| flow/ | the Tcl flow library and the per-block setup, synthesis, floorplan, placement and clock scripts |
+| signoff/ | sign-off configurations, the specification's limits and the pending list |
+| scripts/ | budgets, floorplan checks, CI |
+| doc/ | specification, design review, verification |
+| runs/ | the run table and the records of runs that decided something |
