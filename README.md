@@ -27,13 +27,14 @@ estimate until sign-off.
 | uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit 2fcb910 |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.883 per cycle, 50.00% updates at depth 6; 3.658 at depth 4 | bench `workload` and `make workload-depth4`, commit 2fcb910 |
 | core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
-| core clock, bank, routed (flow's own timing) | 943.4 ps, hold also at FF | setup WNS +18.6 ps, hold +8.5 ps, no overflow, no router markers | run bank-14 |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml`, commit c65646a, run bank-14 |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +13.6 ps at SS, hold +9.5 ps at FF, both modes | bank sign-off, commit c65646a |
 | core clock, top, placed | within about 5% (-47 ps) | WNS -17.9 ps, TNS -46.8 ps | run top-11 |
-| partition utilization | 54% | 54.7% placed, 56.9% routed | runs bank-12, bank-14 |
+| partition utilization | 54% | 53.9% at the floorplan, 54.7% placed, 56.9% routed | runs bank-12, bank-14; bank sign-off |
 | outline | strip about 6:1, channels at most 12 um | see runs/ncs_top | run top-11 |
 | partition layers | M1 to M5 | M1 to M5 | scripts/check_floorplan.py |
 | SLVT share | at most 28% of cells | bank 22.8% routed, top 0.3% placed | runs bank-14, top-11 |
-| static IR drop, bank | 1% of the 3% | 0.41% (flow estimate at default activity, not sign-off) | run bank-12 |
+| static IR drop, bank | 1% of the 3% | 0.31% (2.1 mV) at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit c65646a |
 | bank cells | about 20,000 (estimate) | 12,514 synthesized, 14,337 routed, at depth 6 | runs bank-12, bank-14 |
 | top cells | about 16,000 of its own (estimate) | 19,748 synthesized, 26,350 placed (taps left out) | run top-11 |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30, 20 of 20; bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit 2fcb910 |
@@ -44,9 +45,12 @@ a `+` there means that flow files were changed after that commit, and they
 were committed in the commit that added the run's row.
 
 `QUEUE_DEPTH` is set to 6, the largest accepted depth, because even there the
-bank is below the planned cell count. Neither level is signed off. The bank
-is routed and its first whole `signoff run` has been made, with its misses in
-signoff/pending; the top is placed and has a first clock tree.
+bank is below the planned cell count. The bank partition is signed off: a
+whole `signoff run signoff/ncs_bank.toml` on commit c65646a gave SIGNOFF PASS
+in both modes at every corner, with nothing pending. Its SRAM paths rest on
+the kit's typical-only view and are estimates. The top is placed and has a
+first clock tree, and is not signed off, so the store as a whole is not signed
+off.
 
 ## Status
 
@@ -58,10 +62,24 @@ Closed:
   bench, mutants and coverage passing at both levels.
 - Constraints by mode and level, port budgets for the bank, the flow library,
   and both levels placed on their designed floorplans.
+- The bank partition routed to GDS and signed off (SIGNOFF PASS).
+- The two Murphi models (`make model`, doc/protocol_models.rst).
 
 Open:
 
-- OPEN_ITEMS
+- The top level: clock tree (a first trunk-and-tap tree exists, run top-11,
+  with setup and hold still failing after it), routing on M1 to M7, the M8
+  and M9 mesh fed at bump sites, GDS and a whole `signoff run`.
+- Flat timing across both levels with extracted parasitics, the scan shift
+  simulation through every chain, the four-state reset simulation, and the
+  scripts for the targets that `signoff` does not measure at the top
+  (channel widths, SLVT share, pin sides, skew across the levels).
+- Hand-off views and pin orders for the tile-decoder and loop-filter owners,
+  and `make signoff`.
+- The locked planned sizes (40,000 cells for the bank, 32,000 for the top)
+  are twice the specification's estimates of 20,000 and 16,000, so the size
+  check is looser than the specification. It is judged as locked.
+- RTL freeze is not declared yet.
 
 ## Use
 
