@@ -2,10 +2,11 @@ Protocol models
 ===============
 
 The ordering and replay rules of the store are checked with two Murphi models
-and the Rumur checker. Both are synchronous: one rule firing is one ``clk``
-cycle, every register of the modelled logic is a state variable, and the
-inputs of a cycle (offered requests, ``edgeK_ack``, ``ret_grant``, core reset)
-are parameters of that rule. A message in flight is an explicit record in a
+and the Rumur checker. Both are synchronous: one firing of the clock rule is
+one ``clk`` cycle, every register of the modelled logic is a state variable,
+and the inputs of a cycle (offered requests, ``edgeK_ack``, ``ret_grant``)
+are parameters of that rule. The core reset and, in the pipeline model, new
+queue heads come from rules of their own between cycles. A message in flight is an explicit record in a
 queue entry, stage or register, and a message that arrives where the state
 does not expect it stops the check with an assertion.
 
@@ -34,20 +35,20 @@ jobs were running, so times vary by a factor of about two.
      - time
    * - ``make``
      - messages, 2 ports, 2 banks
-     - 3,121,377
-     - 66 s
+     - 4,748,381
+     - 92 s
    * - ``make``
      - pipeline, 3 queues
-     - 4,704,416
-     - 29 s
+     - 4,229,968
+     - 24 s
    * - ``make four-queues``
      - pipeline, 4 queues
-     - 69,187,904
-     - 8 min
+     - 58,254,464
+     - 7 min
    * - ``make -j3 broken``
      - 19 seeded faults
      -
-     - 4 min
+     - 5 min
 
 Compiling each checker takes about 15 s more. The four-queue run is too long
 for the default target and is kept as a separate target. ``make broken``
@@ -59,10 +60,10 @@ Message model
 
 Size and contents:
 
-- Tile port 0 with its two-entry input buffer and registered ``ready``, its
-  credit counters for both banks and its tag count. It offers reads of
-  either bank, updates of bank 0 and edge snapshots (``TILE_BOUND_0`` is in
-  bank 0), or nothing, in every cycle.
+- Tile port 0 with its two-entry input buffer and registered ``ready`` and
+  its credit counters for both banks. It offers reads of either bank,
+  updates of bank 0 and edge snapshots (``TILE_BOUND_0`` is in bank 0), or
+  nothing, in every cycle.
 - Tile port 1 issues reads of bank 0 only, straight into the bank queue, with
   its own credit counter. It supplies the collisions in the bank arbiter, the
   response FIFO and the return arbiter.
@@ -75,8 +76,9 @@ Size and contents:
   (R1).
 - Boundary 0 with two buffers used in turn (free, reserved, full), the
   reservation at the head of port 0, the fill when the response reaches the
-  port, the registered ``edge0_ready`` and the ``edge0_ack`` of the engine,
-  which answers within two cycles.
+  port, the registered ``edge0_ready`` and the registered ``edge0_ack``
+  (``edge0_ready`` low in the next cycle, the buffer free at its end). The
+  engine acknowledges within two cycles of ``edge0_ready``.
 - A core reset that can be asserted in any cycle. It reaches the ports, the
   banks, the return path and the edge unit after the same number of stages,
   clears every register of the core and keeps the bank memories. ``ready``
@@ -106,7 +108,7 @@ Checks:
   read.
 - Deadlock: Rumur's deadlock check is on. Since the inputs can always idle,
   it finds no stuck state by itself, so the head of the input buffer of port
-  0 must also move within 8 cycles.
+  0 must also move within 9 cycles.
 
 Left out:
 
@@ -115,11 +117,15 @@ Left out:
   which only port 0 uses.
 - The request station, the return station and the port output register.
   They are fixed delays, so the model returns a read in 5 cycles, not 8.
+- The output ``tile0_edge_free``. The head of port 0 looks at the buffer
+  states directly.
 - Void reads, out-of-frame requests and reserved ops, ``ERROR``,
   ``CONFLICT_B`` and the whole register block with its handshake.
 - Tags as numbers, the line space and the 128-bit data.
-- A response FIFO of 4 entries. With 4 entries the run does not finish
-  within the budget.
+- A response FIFO of 4 entries in the default run. A scratch run with 4
+  entries, the wait bound at 30 cycles and the tag modulus at 32 found no
+  error in 13,456,869 states, but took 250 s with 6 threads and did not
+  finish within 300 s with 4.
 - The length of the reset. One cycle is modelled, which with equal depths
   clears the same as 64.
 
@@ -154,7 +160,7 @@ Checks:
   matches the reference whenever no update of the word is in flight.
 - Resources: no cycle has an access in A and a write in W on one resource.
 - Slots: the response FIFO never overflows.
-- Starvation: the head of queue 0 must be granted within 10 cycles (13 with
+- Starvation: the head of queue 0 must be granted within 8 cycles (11 with
   four queues). The pointer starts at any queue, so queue 0 stands for every
   queue.
 - Order: within the bank, order is the grant order. Reads and updates take
@@ -183,8 +189,8 @@ Every check was seen to fail. ``make broken`` runs the following cases.
    * - ``no-first-valid``
      - rule held only at the pointer
      - head of queue 0 starved
-   * - ``reads-held-for-slot-only``
-     - reads held back only while the held read lacks a slot
+   * - ``hold-while-lacking``
+     - competitors held back only for what the held head lacks in that cycle
      - head of queue 0 starved
    * - ``no-forwarding``
      - write register not forwarded
@@ -231,8 +237,8 @@ Every check was seen to fail. ``make broken`` runs the following cases.
    * - ``tags-9``
      - tag modulus 9
      - tag of an outstanding read reused
-   * - ``wait-7``
-     - head wait bound 7
+   * - ``wait-8``
+     - head wait bound 8
      - head of port 0 waits too long
 
 Findings
@@ -308,25 +314,36 @@ In the second form the read is not at the pointer. With A on port 0 and ports
 The rule only looks at the head at the pointer, so nothing is held back at
 all and the same stream keeps A waiting.
 
-Either form breaks the latency bound of the plan (200 cycles), so a port can
-reuse the tag of a read that is still waiting.
+Either form breaks the 232-cycle bound of the plan, so a port can reuse the
+tag of a read that is still waiting.
 
-Proposed fix, as the smallest change to the text of the plan:
+Proposed fix, as a change to the text of the plan:
 
 - The rule applies to the first valid head at or after the pointer, and the
   pointer moves to it.
-- If that head is a read, no other read is granted, whether it waits for a
-  slot or for its resource.
+- For as long as that head waits, no other head of its resource is granted
+  and, if it is a read, no other read is granted, whichever of the two it
+  lacks in a cycle.
 
-With both changes the longest wait of a head is 10 cycles with three queues
-and 13 with four, with the FIFO head waiting up to 3 cycles for
-``ret_grant``. The arithmetic of the plan, one turn per queue of the FIFO
-wait plus 2 cycles, gives 15 and 20 for these sizes, so the tag bound keeps
-its form. Each change alone
-still starves a read (``no-first-valid``, ``reads-held-for-slot-only``).
-Holding back the heads of the held read's resource as well gives 8 and 11
-cycles, at the cost of stopping updates of that resource while the read waits
-for a slot.
+Each change alone still starves a read (``no-first-valid``,
+``hold-while-lacking``). With both, a head waits at most 8 cycles with three
+queues and 11 with four, where the FIFO head waits at most 3 cycles for
+``ret_grant``. With two queues the figure is 5, and with a FIFO wait of 4
+cycles and three queues it is 11. At every size we tried the longest wait is
+the number of queues times the FIFO wait, less one, except that with a FIFO
+wait of 2 cycles the busy resource sets it (6 cycles with three queues).
+Taking the plan's 8-cycle FIFO wait as the same quantity, that is 31 cycles
+for four queues, within the 32 of the plan's tag bound.
+
+Holding back only the other reads, whatever the read lacks, also ends the
+starvation, but a head then waits up to 10 and 13 cycles, one cycle more than
+the number of queues times the FIFO wait that the tag bound counts.
+
+The fix costs some update throughput, since updates of the held read's
+resource wait while the read waits for a slot. The second review's wording
+for case 1 (no other access to that memory until the head is served) holds
+the resource for as long as the head waits and is closer to this fix than the
+rule in the plan. We have not modelled that wording.
 
 Bench case 1, held read, at the ports of ``ncs_bank``. L is a read of line
 word 0 of local column 1, U a masked update of the context word of local
@@ -398,13 +415,13 @@ stage:
 A late bank returns a credit for an entry taken in the last cycle before its
 reset, and the port counter has already left its own reset. With a reset
 longer than the difference the port is still in reset when that pulse
-arrives. The 64-cycle stretch therefore covers small differences too, but we
-keep the equal depth so that the argument does not depend on the stretch.
+arrives, so the 64-cycle stretch would cover small differences too. We keep
+the equal depth so that the argument does not depend on the stretch.
 
 Waits and tags
 ~~~~~~~~~~~~~~
 
-In the message model the head of port 0 waits at most 8 cycles (7 fails), and
+In the message model the head of port 0 waits at most 9 cycles (8 fails), and
 at most 9 requests of port 0 are accepted while one of its reads of bank 0 is
 outstanding, so tags modulo 10 would already be unique at this size (9
 fails). These figures belong to the small configuration and are not the

@@ -30,9 +30,9 @@ $(MODELS): %: $(BUILD)/%
 	if [ $$status -eq 124 ]; then echo "$@: no result within $(TIMEOUT) s"; exit 1; fi; \
 	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$@.log
 
-# The pipeline with all four queues; takes several times the budget above.
+# The pipeline with all four queues, several times longer than the budget above
 four-queues: | $(BUILD)
-	sed -e 's/^  QUEUES: 3;/  QUEUES: 4;/' -e 's/^  WAIT_BOUND: 10; /  WAIT_BOUND: 13; /' \
+	sed -e 's/^  QUEUES: 3;/  QUEUES: 4;/' -e 's/^  WAIT_BOUND: 8; /  WAIT_BOUND: 11; /' \
 	  pipeline.m > $(BUILD)/pipeline4.m
 	$(RUMUR) --quiet --threads $(THREADS) --output $(BUILD)/pipeline4.c $(BUILD)/pipeline4.m
 	$(CC) -O2 -mcx16 -o $(BUILD)/pipeline4 $(BUILD)/pipeline4.c -lpthread
@@ -43,23 +43,23 @@ four-queues: | $(BUILD)
 # SEEDED FAULTS
 
 # Each case edits a copy of one model and must be caught with its message.
-BROKEN := plan-pointer-rule no-first-valid reads-held-for-slot-only \
+BROKEN := plan-pointer-rule no-first-valid hold-while-lacking \
   no-forwarding forward-any-address no-resource-rule pipeline-slot merge-stale \
   no-write bank-reset-late no-second-entry slot-rule no-edge-check \
-  responses-swapped update-dropped two-grants lost-credit tags-9 wait-7
+  responses-swapped update-dropped two-grants lost-credit tags-9 wait-8
 
 plan-pointer-rule.model := pipeline
 plan-pointer-rule.edit := -e 's/PROTECT_FIRST_VALID: true;/PROTECT_FIRST_VALID: false;/' \
-  -e 's/READS_HELD_ALWAYS: true;/READS_HELD_ALWAYS: false;/'
+  -e 's/HOLD_ALWAYS: true;/HOLD_ALWAYS: false;/'
 plan-pointer-rule.expect := head of queue 0 starved
 
 no-first-valid.model := pipeline
 no-first-valid.edit := -e 's/PROTECT_FIRST_VALID: true;/PROTECT_FIRST_VALID: false;/'
 no-first-valid.expect := head of queue 0 starved
 
-reads-held-for-slot-only.model := pipeline
-reads-held-for-slot-only.edit := -e 's/READS_HELD_ALWAYS: true;/READS_HELD_ALWAYS: false;/'
-reads-held-for-slot-only.expect := head of queue 0 starved
+hold-while-lacking.model := pipeline
+hold-while-lacking.edit := -e 's/HOLD_ALWAYS: true;/HOLD_ALWAYS: false;/'
+hold-while-lacking.expect := head of queue 0 starved
 
 no-forwarding.model := pipeline
 no-forwarding.edit := -e 's/if wreg.valid & wreg.res = rstage.res & wreg.addr = rstage.addr then/if false then/'
@@ -124,9 +124,9 @@ tags-9.model := messages
 tags-9.edit := -e 's/  TAGS: 16; /  TAGS: 9;  /'
 tags-9.expect := tag of an outstanding read reused
 
-wait-7.model := messages
-wait-7.edit := -e 's/  WAIT_BOUND: 8; /  WAIT_BOUND: 7; /'
-wait-7.expect := head of port 0 waits too long
+wait-8.model := messages
+wait-8.edit := -e 's/  WAIT_BOUND: 9; /  WAIT_BOUND: 8; /'
+wait-8.expect := head of port 0 waits too long
 
 broken: $(BROKEN:%=$(BUILD)/broken/%.caught)
 

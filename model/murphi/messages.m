@@ -6,7 +6,7 @@ const
   EDGE_BANK: 0;              -- bank of TILE_BOUND_0
   TAGS: 16;                  -- tag modulus
   ACK_WAIT: 1;               -- cycles the engine may leave edge0_ready unanswered
-  WAIT_BOUND: 8;             -- cycles the head of port 0 may wait
+  WAIT_BOUND: 9;             -- cycles the head of port 0 may wait
 
   -- Reset distribution, in register stages after the synchronizer
   PORT_RESET_DEPTH: 3;
@@ -73,6 +73,7 @@ type
     reserve: buffer_t;
     oldest: buffer_t;
     ready: boolean;
+    ack: boolean;            -- edge0_ack registered
     ack_wait: 0..ACK_WAIT;
   end;
 
@@ -158,6 +159,7 @@ begin
   edge.reserve := 0;
   edge.oldest := 0;
   edge.ready := false;
+  edge.ack := false;
   edge.ack_wait := 0;
 end;
 
@@ -544,11 +546,12 @@ ruleset offer: 0..4; offer1: boolean; mark: boolean; ack: boolean do
 
     -- EDGE BUFFERS
     if !edge_reset then
-      if ack then
+      edge.ack := ack;
+      if o_edge.ack then
         edge.state[o_edge.oldest] := FREE;
         edge.oldest := 1 - o_edge.oldest;
       endif;
-      edge.ready := edge.state[edge.oldest] = FULL;
+      edge.ready := !ack & edge.state[edge.oldest] = FULL;
       if edge.ready & o_edge.ready & !ack then
         edge.ack_wait := o_edge.ack_wait + 1;
       else

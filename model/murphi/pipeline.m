@@ -4,12 +4,12 @@ const
   QUEUES: 3;
   FIFO_DEPTH: 4;
   RETURN_WAIT: 2;            -- cycles a response FIFO head may wait before ret_grant
-  WAIT_BOUND: 10;            -- cycles the head of queue 0 may wait
+  WAIT_BOUND: 8;             -- cycles the head of queue 0 may wait
 
   -- Pointer rule. With both false a read head that alternates between a
   -- busy resource and a full response FIFO can wait forever.
   PROTECT_FIRST_VALID: true; -- hold the first valid head from the pointer
-  READS_HELD_ALWAYS: true;   -- a held read stops other reads for either reason
+  HOLD_ALWAYS: true;         -- hold its resource and the slots whatever it lacks
 
 -- TYPES
 
@@ -138,18 +138,14 @@ begin
 end;
 
 function held_back(q: queue_t; h: 0..QUEUES): boolean;
+var same_resource, both_read: boolean;
 begin
   if h = QUEUES | q = h then return false; endif;
-
-  -- No effect, since a busy resource already stops every head of it
-  if resource_busy(h) & head[q].op != VOID & head[q].res = head[h].res then
-    return true;
-  endif;
-
-  if needs_slot(h) & needs_slot(q) then
-    return READS_HELD_ALWAYS | !slot_free();
-  endif;
-  return false;
+  same_resource := head[h].op != VOID & head[q].op != VOID
+                   & head[q].res = head[h].res;
+  both_read := needs_slot(h) & needs_slot(q);
+  return (same_resource & (HOLD_ALWAYS | resource_busy(h)))
+         | (both_read & (HOLD_ALWAYS | !slot_free()));
 end;
 
 -- Round robin from the pointer

@@ -92,11 +92,10 @@ folder, since from elsewhere the GDS loses its vias. The fakerams have no
 layout and stay empty cells.
 
 The flow's list of library inputs took in the picture scripts, so a change of
-the GDS picture alone would have run every stage again. The list now holds
-the Tcl library, and each picture script is an input of the stages that draw.
-The stamps of floorplan to route are from the older list, so the next ``make``
-runs those stages again. The final and GDS stages of bank-14 were run from the
-new list on the routed database of bank-14.
+the GDS picture alone ran every stage again. The list now holds the Tcl
+library, and each picture script is an input of the stages that draw. With
+that and the last edits of the comments, bank-14 was run again from the
+floorplan with ``make bank-gds``. RESULT_OF_REBUILD
 
 Sign-off
 --------
