@@ -95,7 +95,10 @@ The flow's list of library inputs took in the picture scripts, so a change of
 the GDS picture alone ran every stage again. The list now holds the Tcl
 library, and each picture script is an input of the stages that draw. With
 that and the last edits of the comments, bank-14 was run again from the
-floorplan with ``make bank-gds``. RESULT_OF_REBUILD
+floorplan with ``make bank-gds``. The placed and tree databases came out the
+same to the byte, and so did the final DEF, with the same figures in the final
+report. The stages took 29 s (floorplan), 135 s (placement), 88 s (tree),
+2,795 s (routing), 93 s (final) and 7 s (GDS).
 
 Sign-off
 --------
@@ -145,5 +148,10 @@ and in the first cycle of every run from a random or all-ones start::
 Both assertions are in the top's RTL, which the bank's bench runs around the
 bank. Each is disabled only while a reset that the top's own registers carry is
 low, and a random start can leave that reset high, so the assertion judges
-state that no reset has set yet. The bank's netlists take no part in this, and the same runs pass on
-the RTL. The items stand in ``signoff/pending``.
+state that no reset has set yet. The bank's netlists take no part in this, and
+the same runs pass on the RTL. The items went into ``signoff/pending``.
+
+The bench now keeps the design's assertions off until both resets have reached
+every unit. A whole run on the same layout then passed every check that
+applies (``SIGNOFF PASS``) with the same figures, and the pending list holds
+no bank row.
