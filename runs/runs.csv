@@ -26,3 +26,5 @@ bank-13,3dd1a7c+,grt (stopped),60.2,-7.6,-31.0,10.0,0,,2925.0,14448,ncs_bank/ban
 bank-14,3dd1a7c+,final,60.2,18.6,0.0,8.5,0,0,2915.8,14337,ncs_bank/bank-14.rst
 top-12,3dd1a7c+,cts,-35.9,-417.9,-248304.3,-210.7,,,4545.0,37199,ncs_top/top-12.rst
 top-13,3dd1a7c+,cts,-35.9,-149.0,-13591.9,-131.0,,,4518.5,36836,ncs_top/top-12.rst
+top-14,af00eb3+,cts,-35.9,-149.0,-13591.9,-131.0,295254,,4518.5,36836,ncs_top/top-14.rst
+top-15,6d67cf5+,cts,-35.9,-151.9,-15468.8,-131.0,295254,,4518.5,36836,ncs_top/top-14.rst

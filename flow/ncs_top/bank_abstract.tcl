@@ -11,8 +11,8 @@ if {[$block getName] ne $partition} {
 }
 
 # PHYSICAL VIEW
-# A placed block has no signal wires yet. Its routing layers are claimed
-# here over the whole outline, so that the top never routes through them.
+# A placed block has no signal wires yet, so its routing layers are claimed
+# here over the whole outline, and the top never routes through them.
 if {$view eq "lef"} {
   set outline [$block getDieArea]
   foreach layer {M1 M2 M3 M4 M5} {

@@ -53,7 +53,8 @@ foreach iterm [$root_net getITerms] {
 }
 
 proc trunk_buffer {name x driver_net} {
-  global block trunk_master trunk_y
+  global block trunk_master trunk_y trunk_places
+  dict set trunk_places $name $x
   set inst [odb::dbInst_create $block $trunk_master $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $trunk_y]
   $inst setPlacementStatus PLACED
@@ -65,6 +66,7 @@ proc trunk_buffer {name x driver_net} {
 }
 
 set trunk_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - $trunk_depth}]
+set trunk_places {}
 set level [list [list [expr {$core_x0 + $core_width / 2}] [trunk_buffer clk_trunk_root \
   [expr {$core_x0 + $core_width / 2}] $root_net]]]
 for {set depth 1} {$depth <= 3} {incr depth} {
@@ -118,11 +120,8 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
 # The builder moves each tap buffer to the middle of its sinks, some of which
 # stand in the south margin, and so over a bank. The taps go back onto the
 # trunk.
-foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]]} {
-    set x [lindex [$inst getLocation] 0]
-    $inst setLocation $x [ord::microns_to_dbu $trunk_y]
-  }
+dict for {name x} $trunk_places {
+  [$block findInst $name] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $trunk_y]
 }
 
 # A bank's registers see the clock one insertion delay after its pin, about

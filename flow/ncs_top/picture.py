@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import re
 import struct
 import sys
 import zlib
@@ -39,7 +40,14 @@ def png(path, width, height, pixels):
         out.write(chunk(b"IEND", b""))
 
 
-def main(dump, path):
+def overflows(report):
+    """Overflow of each congested global-route cell, from the router's report."""
+    text = open(report).read()
+    pattern = r"overflow:(\d+)\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    return [(int(found[0]), [float(value) for value in found[1:]]) for found in re.findall(pattern, text)]
+
+
+def main(dump, path, congestion=None):
     items = [line.split() for line in open(dump) if line.strip()]
     x0, y0, x1, y1 = next([float(value) for value in item[1:5]] for item in items if item[0] == "die")
     width = int((x1 - x0) * SCALE) + 1
@@ -84,6 +92,18 @@ def main(dump, path):
         elif item[0] == "pin":
             left, bottom, right, top = (float(value) for value in item[2:6])
             fill((left - 0.1, bottom - 0.1, right + 0.1, top + 0.1), PIN.get(item[1], (0, 0, 0)))
+    if congestion:
+        # Global-route overflow in red over the cells, darker for more
+        for overflow, (left, bottom, right, top) in overflows(congestion):
+            share = min(1.0, overflow / 8)
+            a, d = point(left, bottom)
+            b, c = point(right, top)
+            for row in range(max(c, 0), min(d, height - 1) + 1):
+                for column in range(max(a, 0), min(b, width - 1) + 1):
+                    index = (row * width + column) * 3
+                    old = pixels[index:index + 3]
+                    pixels[index:index + 3] = bytes(int(value * (1 - share) + red * share)
+                                                    for value, red in zip(old, (220, 0, 0)))
     for item in items:
         if item[0] == "path":
             values = [float(value) for value in item[2:]]
@@ -94,4 +114,4 @@ def main(dump, path):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:3])
+    main(*sys.argv[1:4])

@@ -71,3 +71,11 @@ report_path_table $reports/3_place.table 200
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place.electrical
 dump_layout $reports/3_place.layout 20
 exec python3 $::env(FLOW_DIR)/ncs_top/picture.py $reports/3_place.layout $out/3_place.png
+
+# CONGESTION
+# A global route with two rounds of rip-up shows where the buses crowd. The
+# routed guides are not kept.
+global_route -allow_congestion -congestion_iterations 2 \
+  -congestion_report_file $reports/3_place.congestion
+exec python3 $::env(FLOW_DIR)/ncs_top/picture.py $reports/3_place.layout $out/3_place_congestion.png \
+  $reports/3_place.congestion
