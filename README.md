@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Placed top level](doc/images/ncs_top_place.png)
 
-*The top level after placement (run top-11): the eight bank partitions in one
+*The top level after placement (run top-14): the eight bank partitions in one
 row, the tile ports in colour in the north band over their banks, the edge
 unit under the boundaries in the south margin. The routed bank is in
 doc/images/ncs_bank.png.*
@@ -29,14 +29,14 @@ estimate until sign-off.
 | core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
 | bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml`, commit c65646a, run bank-14 |
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +13.6 ps at SS, hold +9.5 ps at FF, both modes | bank sign-off, commit c65646a |
-| core clock, top, placed | within about 5% (-47 ps) | WNS -17.9 ps, TNS -46.8 ps | run top-11 |
+| core clock, top, placed | within about 5% (-47 ps) | WNS -35.9 ps, TNS -52.2 ps over four endpoints, on the routed bank's views | run top-14 |
 | partition utilization | 54% | 53.9% at the floorplan, 54.7% placed, 56.9% routed | runs bank-12, bank-14; bank sign-off |
-| outline | strip about 6:1, channels at most 12 um | see runs/ncs_top | run top-11 |
+| outline | strip about 6:1, channels at most 12 um | 877.8 x 142.3 um (6.17 to 1), channels 11.66 um | run top-14 |
 | partition layers | M1 to M5 | M1 to M5 | scripts/check_floorplan.py |
-| SLVT share | at most 28% of cells | bank 22.8% routed, top 0.3% placed | runs bank-14, top-11 |
+| SLVT share | at most 28% of cells | bank 22.8% routed, top 0.3% placed | runs bank-14, top-14 |
 | static IR drop, bank | 1% of the 3% | 0.31% (2.1 mV) at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit c65646a |
 | bank cells | about 20,000 (estimate) | 12,514 synthesized, 14,337 routed, at depth 6 | runs bank-12, bank-14 |
-| top cells | about 16,000 of its own (estimate) | 19,748 synthesized, 26,350 placed (taps left out) | run top-11 |
+| top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 26,446 placed (taps left out) | run top-14 |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30, 20 of 20; bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit 2fcb910 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 2fcb910 |
 
@@ -67,7 +67,7 @@ Closed:
 
 Open:
 
-- The top level: clock tree (a first trunk-and-tap tree exists, run top-11,
+- The top level: clock tree (a first trunk-and-tap tree exists, run top-14,
   with setup and hold still failing after it), routing on M1 to M7, the M8
   and M9 mesh fed at bump sites, GDS and a whole `signoff run`.
 - Flat timing across both levels with extracted parasitics, the scan shift
