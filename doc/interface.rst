@@ -338,7 +338,7 @@ Registers
      - 31:0
      - R, any write clears
      - 0
-     - cycles in which bank b had two or more eligible requests and granted one; saturates at 0xFFFFFFFF
+     - cycles in which bank b had two or more queue heads whose memory and response slot were free, and granted one; saturates at 0xFFFFFFFF
 
 Unlisted bits read as zero. A read of an unlisted address returns zero and a
 write to it is ignored; both are acknowledged.

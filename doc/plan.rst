@@ -194,33 +194,35 @@ of that port pulses in the next cycle.
 Arbiter
 ~~~~~~~
 
-Each cycle the arbiter grants at most one queue head. A head is eligible when:
+Each cycle the arbiter grants at most one queue head. A head is ready when:
 
 - its resource is free: no update granted two cycles earlier to the same
   resource is in its write stage W now;
 - for a read (read, edge or void), a response slot is free: the response FIFO
-  entries plus the read in stage R number at most three;
-- it is not held back by the pointer rule below.
+  entries plus the read in stage R number at most three.
 
-Grants follow a round-robin pointer over the four queues. After a grant the
-pointer moves to the queue after the granted one.
+The first valid head at or after the round-robin pointer is the protected
+head. A ready head is eligible when it is the protected head, or when it uses
+another resource than the protected head and, if it is a read, the protected
+head is not a read. The arbiter grants the first eligible head at or after
+the pointer. The pointer stands on the protected head until that head is
+granted, then moves to the queue after it.
 
-The pointer rule keeps a blocked head from being passed forever. When the head
-at the pointer is valid but not eligible, the pointer stays on it, and:
-
-- if its resource is busy, no other head of that resource is granted;
-- if it is a read without a free slot, no other read is granted.
-
-Heads of other resources (for the slot rule, updates) are still granted in
-their round-robin order after the pointer. A busy resource frees within two
-cycles, because no new update of it is granted meanwhile, and a slot frees
-within the time that the return arbiter takes to serve one response. So a
-head at the pointer waits at most that long, and each head waits for at most
-three other heads. This is the read slot pointer of the design review (R6),
-extended to a busy SRAM (second review, case 1).
+So while the protected head waits, no other head of its memory is granted,
+and if it is a read no other read is granted, whatever it lacks in that
+cycle. Heads of other memories (for a read, updates of other memories) are
+still granted. A busy memory frees within two cycles, and a slot within the
+time that the return arbiter takes to serve one response, so the protected
+head waits at most that long, and every head becomes the protected head after
+at most three others. This is the read slot pointer of the design review
+(R6), extended to a busy memory (second review, case 1). The protocol model
+of the bank pipeline found that a rule which held back only what the head
+lacked in the current cycle still starves a context read: it lacks its
+memory in one cycle and a slot in the next, and each competitor let through
+takes away the other.
 
 ``conflict`` pulses in the cycle after a grant when two or more heads were
-eligible in the grant cycle.
+ready in the grant cycle.
 
 Tag bound: a response FIFO entry waits at most 8 cycles for the return
 arbiter, because it round-robins over eight banks for each port. While slots

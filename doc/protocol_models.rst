@@ -14,7 +14,7 @@ does not expect it stops the check with an assertion.
   credits, the bank queues and arbiter, the response FIFO, the return report,
   the central return arbiter and one boundary's edge buffers.
 - ``model/murphi/pipeline.m`` covers one bank cycle by cycle: the queue
-  heads, the round-robin arbiter with its pointer rule, stages A, R and W on
+  heads, the arbiter with its protected head and pointer, stages A, R and W on
   the three resources, the write register with forwarding and the response
   FIFO slot count.
 
@@ -35,20 +35,20 @@ jobs were running, so times vary by a factor of about two.
      - time
    * - ``make``
      - messages, 2 ports, 2 banks
-     - 4,748,381
-     - 92 s
+     - 5,350,529
+     - 142 s
    * - ``make``
      - pipeline, 3 queues
      - 4,229,968
-     - 24 s
+     - 25 s
    * - ``make four-queues``
      - pipeline, 4 queues
      - 58,254,464
      - 7 min
-   * - ``make -j3 broken``
-     - 19 seeded faults
+   * - ``make broken``
+     - 19 seeded faults, one after the other
      -
-     - 5 min
+     - 11 min
 
 Compiling each checker takes about 15 s more. The four-queue run is too long
 for the default target and is kept as a separate target. ``make broken``
@@ -68,9 +68,10 @@ Size and contents:
   its own credit counter. It supplies the collisions in the bank arbiter, the
   response FIFO and the return arbiter.
 - Two banks, each with one queue per port of depth 2 (``QUEUE_DEPTH`` = 2),
-  a round-robin arbiter with the slot rule and its pointer rule, stage R, a
-  response FIFO of 2 entries, the two-entry return report, the credit pulse
-  registers, the ``ret_grant`` register and the output register.
+  the arbiter of the plan with its protected head, both masks and the
+  pointer, stage R, a response FIFO of 2 entries, the two-entry return
+  report, the credit pulse registers, the ``ret_grant`` register and the
+  output register.
 - The central return arbiter, one round-robin pointer per port, which takes
   the second report entry of a bank that it granted in the previous cycle
   (R1).
@@ -86,6 +87,13 @@ Size and contents:
 
 Each bank word carries one byte for port 0, and an update of port 0 inverts
 that byte. The model keeps the last value that port 0 wrote to each bank.
+
+Port 0 uses the context memory only. The memory of a read of port 1 is not
+kept. It matters only in a cycle in which that read is the protected head
+without a slot and port 0 has an update at its head, and in such a cycle the
+checker chooses whether the two share the context. This allows more than the
+RTL can do, since a real read keeps its memory from cycle to cycle, so a pass
+also holds for the RTL.
 
 Checks:
 
@@ -137,9 +145,13 @@ Size and contents:
 - Three queue heads (four in ``make four-queues``). A new head can appear in
   any cycle in which the queue's head is empty, as a read, void read or
   update of the context, line 0 or line 1 resource.
-- The arbiter: eligibility by resource and by slot, the round-robin pointer
-  and the pointer rule, with two switches that select between the rule of
-  the plan and the corrected rule below.
+- The arbiter of the plan: ready heads, the protected head with its mask on
+  its memory and, for a read, on other reads, the grant of the first
+  eligible head from the pointer, and the pointer that stands on the
+  protected head until it is granted. Two switches turn off the protection
+  of the first valid head and make each mask act only while the protected
+  head lacks what it guards. With both off the arbiter follows the rule that
+  the plan stated before the finding below.
 - Stage A with the SRAM read, stage R with forwarding from the write
   register, merge and the FIFO write, stage W with the SRAM write.
 - The response FIFO as a count, with the read in R counted for the slot
@@ -183,14 +195,14 @@ Every check was seen to fail. ``make broken`` runs the following cases.
    * - case
      - fault
      - caught by
-   * - ``plan-pointer-rule``
-     - pointer rule as in the plan
+   * - ``old-rule``
+     - the arbiter rule before the finding below
      - head of queue 0 starved
    * - ``no-first-valid``
-     - rule held only at the pointer
+     - only a head at the pointer is protected
      - head of queue 0 starved
    * - ``hold-while-lacking``
-     - competitors held back only for what the held head lacks in that cycle
+     - each mask acts only while the protected head lacks what it guards
      - head of queue 0 starved
    * - ``no-forwarding``
      - write register not forwarded
@@ -244,21 +256,20 @@ Every check was seen to fail. ``make broken`` runs the following cases.
 Findings
 --------
 
-Pointer rule lets a read starve
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Old arbiter rule lets a read starve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pointer rule of the plan (Argyle-NCS plan, section Arbiter) holds back
-competitors only for what the head at the pointer lacks in the current cycle.
-A read can lack its resource in one cycle and a slot in the next, and each
-time the rule lets through the competitor that takes away the other. The
-pipeline model finds a read that waits without end, in two forms. Scratch
-runs with the wait bound raised to 30 cycles reach it in the repeating
-pattern below.
+The plan first held competitors back only for what the head at the pointer
+lacked in the current cycle, and only while that head was valid. A read can
+lack its memory in one cycle and a slot in the next, and each time that rule
+lets through the competitor that takes away the other. The pipeline model
+found a read that waits without end under it, in two forms. Scratch runs with
+the wait bound raised to 30 cycles reach it in the repeating pattern below.
 
 In the first form the read is at the pointer. Port 2 holds a context read A.
 Port 1 streams line 0 reads L and context updates U, the FIFO holds four
 entries and ``ret_grant`` comes every third cycle (cycle numbers as in the
-bench case below):
+testbench cases below):
 
 .. list-table::
    :header-rows: 1
@@ -315,39 +326,96 @@ The rule only looks at the head at the pointer, so nothing is held back at
 all and the same stream keeps A waiting.
 
 Either form breaks the 232-cycle bound of the plan, so a port can reuse the
-tag of a read that is still waiting.
+tag of a read that is still waiting. The old rule's clause for a busy memory
+had no effect, because every head of a busy memory is itself not ready.
 
-Proposed fix, as a change to the text of the plan:
+The plan has since been revised (Argyle-NCS plan, section Bank partition,
+subsection Arbiter), and now states:
 
-- The rule applies to the first valid head at or after the pointer, and the
-  pointer moves to it.
-- For as long as that head waits, no other head of its resource is granted
-  and, if it is a read, no other read is granted, whichever of the two it
-  lacks in a cycle.
+- The first valid head at or after the pointer is the protected head. The
+  pointer stands on it until it is granted, then moves to the queue after
+  it.
+- While it waits, no other head of its memory is granted and, if it is a
+  read, no other read is granted, whatever it lacks in that cycle.
 
-Each change alone still starves a read (``no-first-valid``,
-``hold-while-lacking``). With both, a head waits at most 8 cycles with three
-queues and 11 with four, where the FIFO head waits at most 3 cycles for
-``ret_grant``. With two queues the figure is 5, and with a FIFO wait of 4
-cycles and three queues it is 11. At every size we tried the longest wait is
-the number of queues times the FIFO wait, less one, except that with a FIFO
-wait of 2 cycles the busy resource sets it (6 cycles with three queues).
-Taking the plan's 8-cycle FIFO wait as the same quantity, that is 31 cycles
-for four queues, within the 32 of the plan's tag bound.
+The read mask now holds whatever A lacks, so in the first form L is held
+back in cycle 7 as well as in cycle 6, and A is granted in cycle 8. In the
+second form A is the first valid head after the pointer and is protected in
+the same way. Both models follow the revised rule, and ``make`` passes with
+it. Each half alone still starves a read (``no-first-valid``,
+``hold-while-lacking``), and the old rule fails with the same message
+(``old-rule``). The masks cost some update throughput (Argyle-NCS
+verification, section Results).
 
-Holding back only the other reads, whatever the read lacks, also ends the
-starvation, but a head then waits up to 10 and 13 cycles, one cycle more than
-the number of queues times the FIFO wait that the tag bound counts.
+Longest waits
+~~~~~~~~~~~~~
 
-The fix costs some update throughput, since updates of the held read's
-resource wait while the read waits for a slot. The second review's wording
-for case 1 (no other access to that memory until the head is served) holds
-the resource for as long as the head waits and is closer to this fix than the
-rule in the plan. We have not modelled that wording.
+We ran each size with the wait bound at the figure below, which passes, and
+one cycle lower, which fails with ``head of queue 0 starved`` (``head of port
+0 waits too long`` in the message model). The FIFO wait is the cycle of a
+response FIFO head by which ``ret_grant`` comes at the latest (``RETURN_WAIT``
++ 1 in the pipeline model). The sizes other than those of ``make`` and ``make
+four-queues`` are scratch copies with the constants changed.
 
-Bench case 1, held read, at the ports of ``ncs_bank``. L is a read of line
-word 0 of local column 1, U a masked update of the context word of local
-column 2, A a read of the context word of local column 0.
+.. list-table::
+   :header-rows: 1
+
+   * - model and size
+     - FIFO wait
+     - longest wait
+     - states
+     - time
+   * - pipeline, 2 queues
+     - 3
+     - 5
+     - 196,117
+     - 1 s
+   * - pipeline, 3 queues (``make``)
+     - 3
+     - 8
+     - 4,229,968
+     - 25 s
+   * - pipeline, 4 queues (``make four-queues``)
+     - 3
+     - 11
+     - 58,254,464
+     - 431 s
+   * - pipeline, 3 queues
+     - 2
+     - 6
+     - 2,455,824
+     - 14 s
+   * - pipeline, 3 queues
+     - 4
+     - 11
+     - 6,007,672
+     - 39 s
+   * - messages, 2 ports, 2 banks (``make``)
+     - return arbiter
+     - 9
+     - 5,350,529
+     - 142 s
+
+States and times are those of the passing run. The failing run with four
+queues and a bound of 10 took 347 s.
+
+With FIFO waits of 3 and 4 cycles the longest wait is the number of queues
+times the FIFO wait, less one. The protected head waits at most one cycle
+less than the FIFO wait, because no competitor renews what it lacks, and it
+is granted in the next cycle. With a FIFO wait of 2 cycles the figure is 6
+with three queues, one more than that rule gives, since a busy memory can
+take 2 cycles to free. Taking the plan's 8-cycle FIFO wait as the same
+quantity, four queues give 31 cycles, within the 32 of the plan's tag bound.
+
+Bank testbench cases
+~~~~~~~~~~~~~~~~~~~~
+
+The stall run of the bank testbench (Argyle-NCS verification, section Bank
+testbench) drives both forms at the ports of ``ncs_bank``. L is a read of
+line word 0 of local column 1, U a masked update of the context word of
+local column 2, and A a read of the context word of local column 0.
+
+Case 1 (read at the pointer):
 
 - Cycles 0 to 3: ``req1_valid`` with L. From then on port 1 writes U, L, U,
   L and so on, one entry in every cycle in which it holds a credit, so that
@@ -357,26 +425,21 @@ column 2, A a read of the context word of local column 0.
   otherwise.
 - Ports 0 and 3 idle.
 
-With the rule of the plan ``credit[2]`` never pulses and A never leaves its
-queue, which the bench should detect after 256 cycles. With the corrected
-rule A is granted in cycle 8 and ``credit[2]`` pulses in cycle 9.
+Case 2 (read skipped): as case 1, but A is written by port 0 in cycle 5, with
+ports 2 and 3 idle.
 
-Bench case 2, skipped read: as case 1, but A is written by port 0 in cycle
-5, with ports 2 and 3 idle. The results are the same, with ``credit[0]``.
+In both cases A is the protected head from cycle 6, its first cycle at the
+head of its queue, and the bench requires it to be granted within 2 cycles
+(Argyle-NCS verification, section Bank testbench, derives the bound). The
+RTL grants A in cycle 8 in both cases, and ``credit[2]`` or ``credit[0]``
+pulses in cycle 9. With a scratch copy of the arbiter that follows the old
+rule both cases fail this check, and A waits 88 cycles, until port 1 has run
+dry.
 
 Both cases were replayed in scratch copies of the pipeline model with these
 inputs. At ``ncs_top`` the same timing needs the return arbiter to serve
 bank 0 in every third cycle while other banks hold responses for the same
 port. We have not derived that sequence.
-
-Busy-resource clause has no effect
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A head is eligible only if its resource is free, so while the held head's
-resource is busy no head of that resource can be granted anyway. The clause
-that holds back those heads changes nothing. An update at the pointer is
-protected by the pointer itself, because it is first in the round-robin
-order when its resource frees two cycles later. The model keeps the clause.
 
 Return report (R1)
 ~~~~~~~~~~~~~~~~~~

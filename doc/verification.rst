@@ -224,9 +224,9 @@ Every directed run ends by reading back each word it updated.
 Results
 -------
 
-The RTL as it stands passes every run. Run times are Verilator's CPU times
-in the bench check of the sign-off tool, one thread. Together the twelve runs
-take 3.0 s.
+The RTL as it stands, with the revised arbiter, passes every run. Run times
+are Verilator's CPU times in the bench check of the sign-off tool, one
+thread. Together the twelve runs take 2.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -236,20 +236,20 @@ take 3.0 s.
      - run time
      - result
    * - workload
-     - 5,457
-     - 0.40 s
+     - 5,471
+     - 0.31 s
      - pass
    * - latency
      - 5,227
      - 0.23 s
      - pass
    * - rmw
-     - 2,183
-     - 0.10 s
+     - 2,186
+     - 0.09 s
      - pass
    * - frame
      - 1,757
-     - 0.08 s
+     - 0.09 s
      - pass
    * - core_reset
      - 1,820
@@ -261,27 +261,27 @@ take 3.0 s.
      - pass
    * - registers
      - 7,157
-     - 0.30 s
+     - 0.25 s
      - pass
    * - starve
      - 7,788
-     - 0.43 s
+     - 0.42 s
      - pass
    * - edge
-     - 3,154
-     - 0.13 s
+     - 3,184
+     - 0.16 s
      - pass
    * - credits
      - 6,416
-     - 0.37 s
+     - 0.32 s
      - pass
    * - random, seed 1
-     - 7,447
-     - 0.40 s
+     - 7,453
+     - 0.31 s
      - pass
    * - random, seed 2
      - 7,475
-     - 0.37 s
+     - 0.31 s
      - pass
 
 .. list-table::
@@ -291,30 +291,76 @@ take 3.0 s.
      - value
      - target
    * - ``accesses_per_cycle``
-     - 3.883
+     - 3.858
      - at least 3.2
    * - ``update_pct``
-     - 50.00
+     - 50.01
      - 49.5 to 50.5
    * - ``uncontended_read_cycles``
      - 8
      - at most 9
 
 The workload also prints ``workload_start_ns`` and ``workload_end_ns``, which
-bound its measurement window for the power check.
+bound its measurement window for the power check. Before the arbiter was
+revised the workload gave 3.883 accesses per cycle, and the revision alone
+accounts for the difference.
 
-The figures are at the build's depth of 6. With the package's
-``QUEUE_DEPTH`` set to 4 in a scratch copy of the RTL, every run passes and
-``accesses_per_cycle`` is 3.658. The longest wait of a port 0 read behind a
-busy bank was 16 cycles against the bound of 72.
+The figures are at the build's depth of 6. Before the revision, with the
+package's ``QUEUE_DEPTH`` set to 4 in a scratch copy of the RTL, every run
+passed and ``accesses_per_cycle`` was 3.658. The longest wait of a port 0
+read behind a busy bank was 16 cycles against the bound of 72. We have not
+repeated that run.
 
-On the same RTL the sign-off tool's mutant check caught 30 of 30 mutants over
-all modules and 20 of 20 in control logic at the top, and 29 of 30 and 20 of
-20 at the bank. Line and branch coverage were 100% at both levels (448 lines
-and 189 branches at the top, 168 and 55 at the bank).
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
 
-The first draw left four survivors. Three of them are now caught by
-``ncs_tb``:
+On the RTL with the revised arbiter, ``signoff run signoff/ncs_top.toml
+--only design,bench,mutants,coverage`` gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 464 s
+   mutants all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
+   mutants control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   coverage lines pass 100 % (at least 90), 473 of 473 covered
+   coverage branches pass 100 % (at least 90), 192 of 192 covered
+
+The three survivors at the top all sit in the masks of the bank arbiter:
+
+- Survivor 23, bit 0 of ``head_resource[q] & first_resource`` stuck at 1 in
+  bank 4, so one queue's head is eligible only while it is the protected
+  head.
+- Survivor 26, bit 0 of one queue's term of ``first_resource`` inverted in
+  bank 0. The context mask is then set while another queue is protected and
+  dropped while that queue's own context access is.
+- Survivor 99, queue 0's ``head_read`` stuck at 1 in ``first_read`` of bank
+  2, so a protected update of queue 0 also holds back the reads.
+
+Each of them changes only which head is granted in a cycle in which the
+protected head waits. ``ncs_tb`` sees the bank arbiter only through latency
+bounds (see Not checked), and its twelve runs have no room for an exact
+grant check. The bank testbench checks every grant. We rebuilt each survivor
+in a scratch copy of the arbiter, on each of the four queues in turn, and
+the bank testbench catches all twelve copies, each in at least two of its
+three runs. The top configuration does not run that bench, so the three
+stay survivors there.
+
+At the bank the same command stops before any mutant or coverage figure,
+because the bank testbench fails on the RTL (see Misses):
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed, 106 s
+   ERROR mutants      0 of 1 items passed, 107 s
+           error run: with no mutant on, run test=traffic,seed=1 of ncs_bank_tb does not pass on the RTL as Yosys reads it: BENCH FAIL cycle 481: conflict after cycle 480: expected 0, got 1 (granted queue -1, heads 1111, ready 0101)
+
+With the scratch copy of the arbiter whose ``conflict`` register also
+requires a grant, the bank's mutant check caught 30 of 30 over all modules
+and 20 of 20 in control logic (96.7% and 85% by ``ncs_tb`` alone), with 100%
+of lines and branches (188 and 56).
+
+An earlier draw, on the RTL before the arbiter was revised, left four
+survivors. Three of them are caught by ``ncs_tb``:
 
 - Survivor 3 at the top, bit 2 of port 0's round-robin mask in the return
   arbiter stuck at 0 in ``|masked``. When bank 2 is the only requesting bank
@@ -323,26 +369,24 @@ The first draw left four survivors. Three of them are now caught by
   part of ``latency`` catches it. Port 0's bank 2 read comes back after 39
   cycles against the limit of 18.
 - Survivor 8 at the top, the pointer hold of bank 1's arbiter inverted. The
-  pointer then moves only past a blocked head, so the arbiter becomes a
-  fixed priority. The four streams part of ``starve`` catches it. Port 3's
-  reads wait 308 cycles against the bound of 256, where the longest wait on
-  the correct RTL is 34 cycles.
+  pointer then moved only past a blocked head, so the arbiter became a fixed
+  priority. The four streams part of ``starve`` catches it. Port 3's reads
+  waited 308 cycles against the bound of 256, where the longest wait on the
+  correct RTL is 34 cycles.
 - Survivor 19 at the top, bit 14 of the second entry of port 0's input
   buffer stuck at 0. That bit is the high bit of the op, so a snapshot that
   passes through the second entry becomes a read of its column field, and a
   reserved op becomes a masked update. The blocked bank part of ``credits``
   catches it through the edge flags, the read data and ``ERROR``.
 
-Survivor 26 at the bank, the inverted edge term of the bank pipeline, cannot
-be seen from the store's ports. Yosys unrolls the grant loop and the inversion
-falls on its last step, the one for queue 3, so every port 3 response that the
-bank returns carries the inverted edge flag. Queue 3 never holds an edge read,
-because tile 3 sends its snapshot as a plain read, and the collection buses
-pass the edge flag to the edge unit only for ports 0 to 2. The bank testbench
-(below) catches it in each of its three runs at cycle 93, on the first plain
-read of port 3, where ``rsp_edge`` is 1 and must be 0. With that bench the
-bank's mutant check catches 30 of 30 over all modules and 20 of 20 in control
-logic, and no new survivor appears.
+Survivor 26 of that draw at the bank, the inverted edge term of the bank
+pipeline, cannot be seen from the store's ports. Yosys unrolls the grant loop
+and the inversion falls on its last step, the one for queue 3, so every port
+3 response that the bank returns carries the inverted edge flag. Queue 3
+never holds an edge read, because tile 3 sends its snapshot as a plain read,
+and the collection buses pass the edge flag to the edge unit only for ports 0
+to 2. The bank testbench (below) catches it on the first plain read of port
+3, where ``rsp_edge`` is 1 and must be 0.
 
 Bank testbench
 --------------
@@ -358,7 +402,7 @@ The bench writes the four queues and holds ``QUEUE_DEPTH`` credits per queue,
 as a tile port does, so it never writes a full queue. It drives ``ret_grant``
 as the return arbiter would: only when the reported head exists, with the
 second entry taken as the head in the cycle after a grant, and with random
-gaps and pauses. A ``credit`` pulse shows which head was granted in the cycle
+gaps and pauses or, in the starvation cases, in every third cycle. A ``credit`` pulse shows which head was granted in the cycle
 before, and the bench applies each grant in that order to a reference memory
 with the rules of ``Store`` in the model (byte-mask merge, known bytes only,
 zero data for a void read, the context word for an edge read). In every cycle
@@ -367,10 +411,15 @@ it checks:
 - each response, one cycle after ``ret_grant``, against the oldest read
   granted and not returned: port, tag, data and edge flag, which must be set
   for an edge read and clear for a plain or void read at every port,
-- the granted queue and ``conflict`` against the arbiter rules. A head waits
-  while an update of its resource is in W or, for a read, while the response
-  FIFO and stage R hold four reads. The grant goes round robin from the
-  pointer, which stays on a head that was passed over,
+- the granted queue against the arbiter rule of the plan. A head is ready
+  unless an update of its memory is in W or, for a read, the response FIFO
+  and stage R hold four reads. The first valid head at or after the pointer
+  is protected. Beside it only ready heads of another memory are eligible,
+  and reads only while it is an update. The first eligible head from the
+  pointer is granted, and the pointer stands on the protected head until that
+  head is granted,
+- ``conflict`` high in the cycle after each grant that was made with two or
+  more heads ready, and low in every other cycle,
 - ``ret_valid``, ``ret_port0`` and ``ret_port1`` against the two oldest reads,
   counting the read granted in the cycle before,
 - at most one ``credit`` bit per cycle, one pulse for each request written,
@@ -381,8 +430,9 @@ Where the plan leaves a point open, the bench takes these readings:
 
 - A response FIFO entry that leaves under ``ret_grant`` still holds its slot in
   that cycle, as the plan's wording says and the RTL does.
-- The pointer is unknown after a reset until a grant with every head eligible
-  places it, and until then any eligible head may be granted.
+- The pointer has no stated reset value. After a reset the bench keeps every
+  pointer position that explains the grants seen so far, and the first few
+  grants narrow them down to one.
 - Bytes of updates still queued or granted within four cycles of a reset
   become unknown, because they may or may not have been written.
 
@@ -400,24 +450,42 @@ Where the plan leaves a point open, the bench takes these readings:
        once, and the response FIFO held full while every queue fills. Then a
        full write and read-back of all 128 columns and 24 phases of random
        traffic on a few shared words with few return gaps.
-     - 2,861
-     - 0.05 s
+     - 2,914
+     - 0.06 s
    * - ``+test=stall +seed=2``
-     - The same directed part, then random traffic with sparse ``ret_grant``
-       and pauses of 8 to 31 cycles, so that reads wait for slots while
-       updates pass.
-     - 5,466
-     - 0.09 s
+     - The same directed part, then the two starvation cases of the protocol
+       models (Argyle-NCS protocol models, section Bank testbench cases) with
+       ``ret_grant`` in every third cycle, and random traffic with sparse
+       ``ret_grant`` and pauses of 8 to 31 cycles, so that reads wait for
+       slots while updates pass.
+     - 5,106
+     - 0.08 s
    * - ``+test=reset +seed=3``
      - The same directed part, with a one-cycle reset while the response FIFO
        and all four queues are full, then random traffic with resets of 1 to
        5 cycles in mid-traffic. Requests not yet sent wait through each reset.
-     - 1,952
+     - 1,974
      - 0.04 s
 
 Every run ends by reading back each word of its six columns. Run times are
-Verilator's CPU times in the sign-off tool's mutant check. The runs pass with
-the package's ``QUEUE_DEPTH`` set to 2 and to 4 in a scratch copy of the RTL.
+Verilator's CPU times in the sign-off tool's mutant check. On the RTL as it
+stands every run stops at its 20th failure (see Misses), so the cycles and
+times are those of a scratch copy of the arbiter whose ``conflict`` register
+also requires a grant. With that copy the runs also pass with the package's
+``QUEUE_DEPTH`` set to 2 and to 4.
+
+In each starvation case port 1 keeps its queue full of line reads and
+context updates, and a context read arrives in cycle 5 at port 2, where the
+pointer stands after port 1's grant, or at port 0, behind the two empty
+queues 2 and 3. In both the read is the protected head from its first cycle
+at the head of its queue. A full response FIFO frees a slot within 2 cycles
+when ``ret_grant`` comes in every third cycle, and the context leaves W
+within 2 cycles of the last update granted before the read was protected.
+No other read or context access is granted meanwhile, so the read must be
+granted within 2 cycles at its head. The RTL grants it after exactly 2
+cycles in both cases. With a scratch copy of the arbiter that follows the
+rule of the plan before its revision, both cases fail that check and the
+read waits 88 cycles, until port 1 has run dry.
 
 Decisions
 ---------
@@ -457,6 +525,21 @@ of the store would expect.
   and a write of 0 to ``ERROR`` changes nothing.
 - ``valid`` is held high at every tile in the workload, so the figure
   measures the store and not a decoder's gaps.
+
+Misses
+------
+
+- The bank testbench fails in all three runs on ``conflict``. The plan lets
+  ``conflict`` pulse in the cycle after a grant that was made with two or
+  more heads ready, and the interface counts such cycles in ``CONFLICT_B``.
+  The RTL raises ``conflict`` after every cycle with two or more ready heads,
+  also when the masks leave no head eligible and nothing is granted. The
+  first such cycle of the traffic run is cycle 480, where queue 1 is the
+  protected head, queues 0 and 2 are ready and held back by it, and no queue
+  is granted. The check stays in. Until the RTL or the plan is changed, the
+  bank's mutant and coverage checks stop on this run. ``ncs_tb`` still
+  passes, since outside the cases where the count follows from the ports it
+  holds ``CONFLICT_B`` only between a floor and the number of grants.
 
 Not checked
 -----------

@@ -15,19 +15,53 @@ module ncs_bank_arbiter
   output logic                  conflict
 );
 
+  logic [PORTS-1:0] ready;         // resource free and, for a read, a slot free
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] pointer;       // one-hot
-  logic             hold;
+  logic [PORTS-1:0] first;         // first valid head at or after the pointer
+  logic [2:0]       first_resource;
+  logic             first_read;
 
-  // ELIGIBILITY
-  // The pointer rule needs no mask of its own here. Every head of a busy
-  // resource sees the same busy flag, and every read sees the same slot flag,
-  // so the heads that the rule holds back are already ineligible.
+  // FIRST WAITING HEAD
+  // The first valid head at or after the pointer is protected until it is
+  // granted. Without this a read that lacks its memory in one cycle and a slot
+  // in the next can be passed for ever, because each competitor that the
+  // rule lets through takes away the other.
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
-      eligible[q] = head_valid[q]
-                    && (head_resource[q] & busy) == 3'b000
-                    && (!head_read[q] || slot_free);
+      logic reach;
+      logic passed;
+      reach = 1'b0;
+      passed = 1'b1;
+      for (int d = 0; d < PORTS; d++) begin
+        reach |= pointer[(q + PORTS - d) % PORTS] && passed;
+        passed &= !head_valid[(q + PORTS - d - 1) % PORTS];
+      end
+      first[q] = head_valid[q] && reach;
+    end
+  end
+
+  always_comb begin
+    first_resource = 3'b000;
+    first_read = 1'b0;
+    for (int q = 0; q < PORTS; q++) begin
+      first_resource |= first[q] ? head_resource[q] : 3'b000;
+      first_read |= first[q] && head_read[q];
+    end
+  end
+
+  // ELIGIBILITY
+  // While the first head waits, no other head of its memory is granted, and
+  // if it is a read no other read is granted.
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      ready[q] = head_valid[q]
+                 && (head_resource[q] & busy) == 3'b000
+                 && (!head_read[q] || slot_free);
+      eligible[q] = ready[q]
+                    && (first[q]
+                        || ((head_resource[q] & first_resource) == 3'b000
+                            && !(head_read[q] && first_read)));
     end
   end
 
@@ -49,18 +83,20 @@ module ncs_bank_arbiter
     end
   end
 
-  // A valid head at the pointer that cannot go keeps the pointer
-  assign hold = (pointer & head_valid & ~eligible) != '0;
-
+  // POINTER
+  // The pointer stands on the first head until that head is granted, then
+  // moves past it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= PORTS'(1);
       conflict <= 1'b0;
     end else begin
-      if (!hold && grant != '0) begin
-        pointer <= {grant[PORTS-2:0], grant[PORTS-1]};
+      if ((grant & first) != '0) begin
+        pointer <= {first[PORTS-2:0], first[PORTS-1]};
+      end else if (first != '0) begin
+        pointer <= first;
       end
-      conflict <= (eligible & (eligible - 1'b1)) != '0;
+      conflict <= grant != '0 && (ready & (ready - 1'b1)) != '0;
     end
   end
 

@@ -10,6 +10,8 @@ module ncs_bank_tb;
   localparam int LOCAL_COLUMNS = 128;
   localparam int WORDS = 5 * LOCAL_COLUMNS;      // context word, then four line words per column
   localparam int POOL = 6;
+  localparam int PROTECTED_WAIT = 2;             // protected read, ret_grant in every third cycle
+  localparam int STREAM = 60;
 
   // RESOURCES
   localparam int CONTEXT = 0;
@@ -111,6 +113,8 @@ module ncs_bank_tb;
   bit           return_now;
   bit           return_last;
   bit           next_return;
+  int           return_every;                // ret_grant on a fixed beat when not 0
+  int           return_from;
   bit [PORTS-1:0] sent;
   request_t     sent_request [PORTS];
 
@@ -123,13 +127,21 @@ module ncs_bank_tb;
   int           update_resource [2];         // updates granted one and two cycles before
   int           last_update_index;
   int           last_update_cycle;
-  int           pointer;
-  bit           pointer_known;
+  bit [PORTS-1:0] pointers;                  // queues the pointer may stand on
   bit           model_in_reset;
 
   // ARBITRATION EXPECTED FOR THE CYCLE JUST SAMPLED
   bit [PORTS-1:0] plan_heads;
-  bit [PORTS-1:0] plan_eligible;
+  bit [PORTS-1:0] plan_ready;
+  int           plan_protected [PORTS];      // by pointer, -1 for none
+  int           plan_grant [PORTS];
+  bit [PORTS-1:0] plan_masked [PORTS];
+
+  // WATCHED READ
+  int           watch_port;
+  int           watch_head;                  // first cycle at the head of its queue
+  int           watch_grant;
+  bit           watch_late;
 
   // COUNTS
   int           count_requests;
@@ -141,7 +153,8 @@ module ncs_bank_tb;
   int           count_chained;
   int           count_slot_waits;
   int           count_busy_waits;
-  int           count_pointer_holds;
+  int           count_protected_waits;
+  int           count_masked;
   int           count_full_fifo;
   int           count_resets;
 
@@ -285,8 +298,10 @@ module ncs_bank_tb;
              count_edge[2], count_edge[3]);
     $display("bench: %0d conflicts, %0d reads forwarded from W, %0d chained updates, %0d resets",
              count_conflicts, count_forwarded, count_chained, count_resets);
-    $display("bench: %0d cycles with a full response FIFO, heads waiting %0d for a slot and %0d for W, %0d pointer holds",
-             count_full_fifo, count_slot_waits, count_busy_waits, count_pointer_holds);
+    $display("bench: %0d cycles with a full response FIFO, heads waiting %0d for a slot and %0d for W",
+             count_full_fifo, count_slot_waits, count_busy_waits);
+    $display("bench: %0d cycles in which the protected head waited, %0d ready heads held back by it",
+             count_protected_waits, count_masked);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -363,7 +378,7 @@ module ncs_bank_tb;
     update_resource[0] = NO_RESOURCE;
     update_resource[1] = NO_RESOURCE;
     last_update_index = -1;
-    pointer_known = 0;
+    pointers = '1;
   endtask
 
   // A granted request acts on the reference memory in grant order.
@@ -374,6 +389,10 @@ module ncs_bank_tb;
 
     request = queue_model[port].pop_front();
     index = word_index(request);
+
+    if (port == watch_port && watch_grant < 0) begin
+      watch_grant = cycle - 1;
+    end
 
     if (request.op == BANK_OP_UPDATE) begin
       if (index == last_update_index && last_update_cycle == cycle - 2) begin
@@ -447,10 +466,13 @@ module ncs_bank_tb;
 
   // credit in this cycle shows the grant of the cycle before.
   task automatic check_grant();
-    int    granted;
-    int    expected_grant;
-    bit    expected_conflict;
-    string pointer_text;
+    int             granted;
+    int             matched_pointer;
+    int             protected_head;
+    bit             expected_conflict;
+    bit [PORTS-1:0] matching;
+    bit [PORTS-1:0] next_pointers;
+    string          expected_text;
 
     granted = -1;
     if ($countones(credit) > 1) begin
@@ -462,29 +484,54 @@ module ncs_bank_tb;
       end
     end
 
-    // Until a grant places the pointer after a reset, any eligible head may win.
-    if (plan_eligible == '0) begin
-      expected_grant = -1;
-    end else if (pointer_known) begin
-      expected_grant = first_from(plan_eligible, pointer);
-    end else if (granted >= 0 && plan_eligible[granted]) begin
-      expected_grant = granted;
-    end else begin
-      expected_grant = first_from(plan_eligible, 0);
+    // Keep every pointer position that explains the grant seen.
+    matching = '0;
+    expected_text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (pointers[p]) begin
+        matching[p] = granted == plan_grant[p];
+        expected_text = {expected_text, $sformatf(" %0d at pointer %0d,", plan_grant[p], p)};
+      end
     end
-    expected_conflict = expected_grant >= 0 && $countones(plan_eligible) >= 2;
-    if (granted != expected_grant || conflict != expected_conflict) begin
-      pointer_text = pointer_known ? $sformatf("%0d", pointer) : "unknown";
-      fail($sformatf("grant of cycle %0d: expected queue %0d conflict %0d, got queue %0d conflict %0d (heads %04b, eligible %04b, pointer %s)",
-                     cycle - 1, expected_grant, expected_conflict, granted, conflict, plan_heads,
-                     plan_eligible, pointer_text));
+    if (matching == '0) begin
+      fail($sformatf("grant of cycle %0d: expected queue%s got queue %0d (heads %04b, ready %04b)",
+                     cycle - 1, expected_text, granted, plan_heads, plan_ready));
     end
-    if (conflict && $countones(plan_heads) < 2) begin
-      fail($sformatf("conflict with %0d requests waiting in the cycle before", $countones(plan_heads)));
+
+    expected_conflict = granted >= 0 && $countones(plan_ready) >= 2;
+    if (conflict != expected_conflict) begin
+      fail($sformatf("conflict after cycle %0d: expected %0d, got %0d (granted queue %0d, heads %04b, ready %04b)",
+                     cycle - 1, expected_conflict, conflict, granted, plan_heads, plan_ready));
     end
     if (conflict) begin
       count_conflicts++;
     end
+
+    matched_pointer = first_from(matching, 0);
+    if (matched_pointer >= 0) begin
+      protected_head = plan_protected[matched_pointer];
+      if (protected_head >= 0 && granted != protected_head) begin
+        count_protected_waits++;
+      end
+      count_masked += $countones(plan_masked[matched_pointer]);
+    end
+
+    // The pointer stands on the protected head until it is granted.
+    next_pointers = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!matching[p]) begin
+        continue;
+      end
+      protected_head = plan_protected[p];
+      if (protected_head < 0) begin
+        next_pointers[p] = 1;
+      end else if (granted == protected_head) begin
+        next_pointers[(protected_head + 1) % PORTS] = 1;
+      end else begin
+        next_pointers[protected_head] = 1;
+      end
+    end
+    pointers = next_pointers == '0 ? '1 : next_pointers;
 
     update_resource[1] = update_resource[0];
     update_resource[0] = NO_RESOURCE;
@@ -505,18 +552,6 @@ module ncs_bank_tb;
       update_resource[0] = resource_of(queue_model[granted][0]);
     end
     take(granted);
-
-    // The pointer stays on a valid head that was passed over.
-    if (pointer_known) begin
-      if (plan_heads[pointer] && granted != pointer) begin
-        count_pointer_holds++;
-      end else begin
-        pointer = (granted + 1) % PORTS;
-      end
-    end else if (plan_eligible == plan_heads) begin
-      pointer = (granted + 1) % PORTS;
-      pointer_known = 1;
-    end
   endtask
 
   task automatic check_report();
@@ -539,30 +574,55 @@ module ncs_bank_tb;
 
   // An entry that leaves under ret_grant in this cycle still holds its slot.
   task automatic plan_arbitration();
-    request_t head;
-    bit       slot_free;
-    bit       resource_free;
+    request_t       head;
+    bit             slot_free;
+    bit             resource_free;
+    bit [PORTS-1:0] is_read;
+    int             resource [PORTS];
+    int             protected_head;
+    bit [PORTS-1:0] eligible;
 
     slot_free = responses.size() <= RESPONSE_ENTRIES - 1;
     if (!slot_free) begin
       count_full_fifo++;
     end
 
+    // READY HEADS
     plan_heads = '0;
-    plan_eligible = '0;
+    plan_ready = '0;
+    is_read = '0;
     for (int q = 0; q < PORTS; q++) begin
+      resource[q] = NO_RESOURCE;
       if (queue_model[q].size() == 0) begin
         continue;
       end
       head = queue_model[q][0];
       plan_heads[q] = 1;
-      resource_free = resource_of(head) == NO_RESOURCE || resource_of(head) != update_resource[1];
+      is_read[q] = head.op != BANK_OP_UPDATE;
+      resource[q] = resource_of(head);
+      resource_free = resource[q] == NO_RESOURCE || resource[q] != update_resource[1];
       if (!resource_free) begin
         count_busy_waits++;
-      end else if (head.op != BANK_OP_UPDATE && !slot_free) begin
+      end else if (is_read[q] && !slot_free) begin
         count_slot_waits++;
       end
-      plan_eligible[q] = resource_free && (head.op == BANK_OP_UPDATE || slot_free);
+      plan_ready[q] = resource_free && (!is_read[q] || slot_free);
+    end
+
+    // GRANT FOR EACH POINTER POSITION
+    // Beside the protected head, only a ready head of another memory goes,
+    // and a read only when the protected head is an update.
+    for (int p = 0; p < PORTS; p++) begin
+      protected_head = first_from(plan_heads, p);
+      eligible = '0;
+      for (int q = 0; q < PORTS && protected_head >= 0; q++) begin
+        eligible[q] = plan_ready[q] &&
+                      (q == protected_head ||
+                       (resource[q] != resource[protected_head] && !(is_read[q] && is_read[protected_head])));
+      end
+      plan_protected[p] = protected_head;
+      plan_grant[p] = first_from(eligible, p);
+      plan_masked[p] = plan_ready & ~eligible;
     end
   endtask
 
@@ -570,7 +630,11 @@ module ncs_bank_tb;
   task automatic plan_return();
     bit head_exists;
     head_exists = return_now ? ret_valid[1] : ret_valid[0];
-    next_return = head_exists && cycle >= pause_until && chance(return_percent);
+    if (return_every > 0) begin
+      next_return = head_exists && cycle + 1 >= return_from && (cycle + 1 - return_from) % return_every == 0;
+    end else begin
+      next_return = head_exists && cycle >= pause_until && chance(return_percent);
+    end
   endtask
 
   // SAMPLE
@@ -789,6 +853,55 @@ module ncs_bank_tb;
     wait_idle();
   endtask
 
+  // STARVATION CASES
+  // Port 1 keeps its queue full of line reads and context updates while
+  // ret_grant comes in every third cycle. The context read arrives in cycle 5
+  // at read_port, where the pointer stands after port 1's grant (2), or after
+  // two empty queues (0), so it is the protected head at once. No other read
+  // or context access goes while it waits, so the context leaves W and a slot
+  // frees within two cycles, and the read must be granted by cycle 8.
+  task automatic starvation(input int read_port);
+    int start;
+
+    all_queues(100);
+    start = cycle;
+    for (int i = 0; i < 4; i++) begin
+      send(1, read_of(1, 1));
+    end
+    for (int i = 0; i < STREAM; i++) begin
+      send(1, i % 2 == 0 ? update_of(0, 2, random_mask()) : read_of(1, 1));
+    end
+    send(read_port, read_of(0, 0));
+    release_at[read_port] = start + 5;
+    return_every = 3;
+    return_from = start + 6;
+    watch_port = read_port;
+    watch_head = start + 6;
+    watch_grant = -1;
+    watch_late = 0;
+
+    // The grant of a cycle is seen at the end of the next one.
+    while (pending[1].size() > 0 || queue_model[1].size() > 0) begin
+      step();
+      if (!watch_late && watch_grant < 0 && cycle - 2 >= watch_head + PROTECTED_WAIT) begin
+        watch_late = 1;
+        fail($sformatf("context read of port %0d not granted within %0d cycles at the head of its queue",
+                       read_port, PROTECTED_WAIT));
+      end
+    end
+    if (watch_grant < 0) begin
+      fail($sformatf("context read of port %0d still waits after %0d cycles, when port 1 has run dry",
+                     read_port, cycle - 2 - watch_head));
+    end else begin
+      $display("bench: starvation case at port %0d, read granted after %0d cycles at its head", read_port,
+               watch_grant - watch_head);
+    end
+
+    wait_idle();
+    watch_port = -1;
+    return_every = 0;
+  endtask
+
   task automatic random_phase(input int count, input int return_low, input int return_high,
                               input int hold_percent, input int pause_percent, input bit reset_inside);
     int column_a;
@@ -845,7 +958,8 @@ module ncs_bank_tb;
     count_chained = 0;
     count_slot_waits = 0;
     count_busy_waits = 0;
-    count_pointer_holds = 0;
+    count_protected_waits = 0;
+    count_masked = 0;
     count_full_fifo = 0;
     count_resets = 0;
     for (int q = 0; q < PORTS; q++) begin
@@ -858,8 +972,14 @@ module ncs_bank_tb;
     clear_model();
     model_in_reset = 1;
     plan_heads = '0;
-    plan_eligible = '0;
-    pointer = 0;
+    plan_ready = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      plan_protected[p] = -1;
+      plan_grant[p] = -1;
+      plan_masked[p] = '0;
+    end
+    watch_port = -1;
+    return_every = 0;
     all_queues(100);
     return_percent = 100;
     pause_until = 0;
@@ -899,6 +1019,8 @@ module ncs_bank_tb;
         end
       end
       "stall": begin
+        starvation(2);
+        starvation(0);
         for (int phase = 0; phase < 24; phase++) begin
           random_phase(12, 10, 50, 15, 3, 0);
           if (phase % 6 == 5) begin

@@ -43,15 +43,15 @@ four-queues: | $(BUILD)
 # SEEDED FAULTS
 
 # Each case edits a copy of one model and must be caught with its message.
-BROKEN := plan-pointer-rule no-first-valid hold-while-lacking \
+BROKEN := old-rule no-first-valid hold-while-lacking \
   no-forwarding forward-any-address no-resource-rule pipeline-slot merge-stale \
   no-write bank-reset-late no-second-entry slot-rule no-edge-check \
   responses-swapped update-dropped two-grants lost-credit tags-9 wait-8
 
-plan-pointer-rule.model := pipeline
-plan-pointer-rule.edit := -e 's/PROTECT_FIRST_VALID: true;/PROTECT_FIRST_VALID: false;/' \
+old-rule.model := pipeline
+old-rule.edit := -e 's/PROTECT_FIRST_VALID: true;/PROTECT_FIRST_VALID: false;/' \
   -e 's/HOLD_ALWAYS: true;/HOLD_ALWAYS: false;/'
-plan-pointer-rule.expect := head of queue 0 starved
+old-rule.expect := head of queue 0 starved
 
 no-first-valid.model := pipeline
 no-first-valid.edit := -e 's/PROTECT_FIRST_VALID: true;/PROTECT_FIRST_VALID: false;/'
@@ -95,7 +95,7 @@ no-second-entry.edit := -e 's/  e := k.ret_grant ? 1 : 0;/  e := 0;/'
 no-second-entry.expect := ret_grant for an empty response FIFO
 
 slot-rule.model := messages
-slot-rule.edit := -e 's/slot_free := n <= SLOTS - 1;/slot_free := n <= SLOTS;/'
+slot-rule.edit := -e 's/  return n <= SLOTS - 1;/  return n <= SLOTS;/'
 slot-rule.expect := response FIFO and stage R within the slots
 
 no-edge-check.model := messages

@@ -238,6 +238,40 @@ begin
   return k.report.valid[e] & k.report.port[e] = p;
 end;
 
+function slot_free(k: bank_state_t): boolean;
+var n: 0..SLOTS+1;
+begin
+  n := k.count;
+  if k.rstage.valid then n := n + 1; endif;
+  return n <= SLOTS - 1;
+end;
+
+function protected_port(k: bank_state_t): 0..2;
+begin
+  if k.queue[k.ptr].count > 0 then return k.ptr; endif;
+  if k.queue[1 - k.ptr].count > 0 then return 1 - k.ptr; endif;
+  return 2;
+end;
+
+-- Beside the protected head p, a head goes only if it uses another memory
+-- and one of the two is an update. The model has no busy memory.
+function eligible(k: bank_state_t; q: port_t; p: 0..2; same_memory: boolean): boolean;
+begin
+  if k.queue[q].count = 0 then return false; endif;
+  if returns(k.queue[q].entry[0].op) & !slot_free(k) then return false; endif;
+  if p = 2 | q = p then return true; endif;
+  return !same_memory & !(returns(k.queue[0].entry[0].op) & returns(k.queue[1].entry[0].op));
+end;
+
+-- The memory of a read of port 1 matters only while that read is protected
+-- without a slot and port 0 offers an update, and only then may the checker
+-- choose that both use the context.
+function memory_choice(k: bank_state_t): boolean;
+begin
+  return protected_port(k) = 1 & !slot_free(k)
+         & k.queue[0].count > 0 & !returns(k.queue[0].entry[0].op);
+end;
+
 -- Offers of port 0: 0 none, 1 and 2 a read of bank 0 and 1, 3 an update
 -- of bank 0, 4 an edge snapshot.
 function offer_op(offer: 0..4): op_t;
@@ -283,7 +317,7 @@ end;
 
 -- CLOCK
 
-ruleset offer: 0..4; offer1: boolean; mark: boolean; ack: boolean do
+ruleset offer: 0..4; offer1: boolean; mark: boolean; ack: boolean; shared: boolean do
   rule "cycle"
     (offer != 0 -> ready)
     & (offer1 -> reset_age = 0 & credits1 > 0)
@@ -291,6 +325,7 @@ ruleset offer: 0..4; offer1: boolean; mark: boolean; ack: boolean do
        & !watch.active)
     & (ack -> edge.ready)
     & (edge.ready & edge.ack_wait = ACK_WAIT -> ack)
+    & (shared -> memory_choice(bank[0]))
   ==>
   var
     o_bank: array [bank_t] of bank_state_t;
@@ -301,9 +336,9 @@ ruleset offer: 0..4; offer1: boolean; mark: boolean; ack: boolean do
     head: request_t;
     req: request_t;
     g: 0..2;
+    protected: 0..2;
+    q: port_t;
     moved: boolean;
-    slot_free: boolean;
-    n: 0..SLOTS+1;
     found: boolean;
     first: bank_t;
     b: bank_t;
@@ -400,25 +435,17 @@ ruleset offer: 0..4; offer1: boolean; mark: boolean; ack: boolean do
           alias ok: o_bank[b] do
 
             -- arbiter
-            n := ok.count;
-            if ok.rstage.valid then n := n + 1; endif;
-            slot_free := n <= SLOTS - 1;
+            protected := protected_port(ok);
             g := 2;
-            if ok.queue[ok.ptr].count > 0 then
-              if slot_free | !returns(ok.queue[ok.ptr].entry[0].op) then
-                g := ok.ptr;
-              elsif ok.queue[1 - ok.ptr].count > 0 then
-                -- a read without a slot at the pointer lets only updates pass
-                if !returns(ok.queue[1 - ok.ptr].entry[0].op) then
-                  g := 1 - ok.ptr;
-                endif;
-              endif;
-            elsif ok.queue[1 - ok.ptr].count > 0 then
-              if slot_free | !returns(ok.queue[1 - ok.ptr].entry[0].op) then
-                g := 1 - ok.ptr;
-              endif;
-            endif;
-            if g != 2 & (ok.queue[ok.ptr].count = 0 | g = ok.ptr) then
+            for i: 0..1 do
+              q := (ok.ptr + i) % 2;
+              if g = 2 & eligible(ok, q, protected, shared) then g := q; endif;
+            endfor;
+
+            -- The pointer stands on the protected head until it is granted.
+            if protected != 2 & g != protected then
+              k.ptr := protected;
+            elsif g != 2 then
               k.ptr := 1 - g;
             endif;
 

@@ -6,10 +6,10 @@ const
   RETURN_WAIT: 2;            -- cycles a response FIFO head may wait before ret_grant
   WAIT_BOUND: 8;             -- cycles the head of queue 0 may wait
 
-  -- Pointer rule. With both false a read head that alternates between a
-  -- busy resource and a full response FIFO can wait forever.
-  PROTECT_FIRST_VALID: true; -- hold the first valid head from the pointer
-  HOLD_ALWAYS: true;         -- hold its resource and the slots whatever it lacks
+  -- Arbiter rule. With both false, as before the plan was revised, a read
+  -- that lacks its memory in one cycle and a slot in the next can wait forever.
+  PROTECT_FIRST_VALID: true; -- protect the first valid head at or after the pointer
+  HOLD_ALWAYS: true;         -- mask its memory and the reads whatever it lacks
 
 -- TYPES
 
@@ -61,7 +61,7 @@ var
   gold: value_t;             -- the same word with every granted update applied
   wait0: 0..WAIT_BOUND;
   pick: 0..QUEUES;           -- grant of this cycle, QUEUES for none
-  held: 0..QUEUES;           -- head held by the pointer rule, QUEUES for none
+  protected: 0..QUEUES;      -- protected head, QUEUES for none
 
 -- FUNCTIONS
 
@@ -119,44 +119,41 @@ begin
   return head[q].valid & !resource_busy(q) & (!needs_slot(q) | slot_free());
 end;
 
-function held_head(): 0..QUEUES;
+function protected_head(): 0..QUEUES;
 var q: queue_t;
 begin
-  if head[ptr].valid then
-    if ready(ptr) then return QUEUES; else return ptr; endif;
-  endif;
-  if PROTECT_FIRST_VALID then
-    q := ptr;
-    for i: 1..QUEUES-1 do
-      q := next_queue(q);
-      if head[q].valid then
-        if ready(q) then return QUEUES; else return q; endif;
-      endif;
-    endfor;
-  endif;
+  q := ptr;
+  for i: 0..QUEUES-1 do
+    if head[q].valid then return q; endif;
+    if !PROTECT_FIRST_VALID then return QUEUES; endif;
+    q := next_queue(q);
+  endfor;
   return QUEUES;
 end;
 
-function held_back(q: queue_t; h: 0..QUEUES): boolean;
-var same_resource, both_read: boolean;
+-- Without HOLD_ALWAYS a mask applies only while the protected head lacks
+-- what it guards.
+function eligible(q: queue_t; p: 0..QUEUES): boolean;
+var same_memory, both_read: boolean;
 begin
-  if h = QUEUES | q = h then return false; endif;
-  same_resource := head[h].op != VOID & head[q].op != VOID
-                   & head[q].res = head[h].res;
-  both_read := needs_slot(h) & needs_slot(q);
-  return (same_resource & (HOLD_ALWAYS | resource_busy(h)))
-         | (both_read & (HOLD_ALWAYS | !slot_free()));
+  if !ready(q) then return false; endif;
+  if p = QUEUES | q = p then return true; endif;
+  same_memory := head[p].op != VOID & head[q].op != VOID
+                 & head[q].res = head[p].res;
+  both_read := needs_slot(p) & needs_slot(q);
+  return !(same_memory & (HOLD_ALWAYS | resource_busy(p)))
+         & !(both_read & (HOLD_ALWAYS | !slot_free()));
 end;
 
 -- Round robin from the pointer
 procedure arbitrate();
 var q: queue_t;
 begin
-  held := held_head();
+  protected := protected_head();
   pick := QUEUES;
   q := ptr;
   for i: 0..QUEUES-1 do
-    if pick = QUEUES & ready(q) & !held_back(q, held) then
+    if pick = QUEUES & eligible(q, protected) then
       pick := q;
     endif;
     q := next_queue(q);
@@ -330,8 +327,8 @@ ruleset pop: boolean; choice: value_t do
     endif;
 
     -- POINTER AND HEADS
-    if held != QUEUES then
-      ptr := held;
+    if protected != QUEUES & g != protected then
+      ptr := protected;
     elsif g != QUEUES then
       ptr := next_queue(g);
     endif;
