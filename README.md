@@ -45,9 +45,12 @@ a `+` there means that flow files were changed after that commit, and they
 were committed in the commit that added the run's row.
 
 `QUEUE_DEPTH` is set to 6, the largest accepted depth, because even there the
-bank is below the planned cell count. The bank partition is signed off: a
-whole `signoff run signoff/ncs_bank.toml` on commit c65646a gave SIGNOFF PASS
-in both modes at every corner, with nothing pending. Its SRAM paths rest on
+bank is below the planned cell count. The bank partition was signed off on
+commit c65646a: a whole `signoff run signoff/ncs_bank.toml` gave SIGNOFF PASS
+in both modes at every corner, with nothing pending. Commit cd87eac then
+changed the bank's arbiter after the Murphi pipeline model found a starvation
+case, so the bank is routed and signed off again on the new RTL (see the
+status below). Its SRAM paths rest on
 the kit's typical-only view and are estimates. The top is placed and has a
 first clock tree, and is not signed off, so the store as a whole is not signed
 off.
@@ -62,11 +65,18 @@ Closed:
   bench, mutants and coverage passing at both levels.
 - Constraints by mode and level, port budgets for the bank, the flow library,
   and both levels placed on their designed floorplans.
-- The bank partition routed to GDS and signed off (SIGNOFF PASS).
+- The bank partition routed to GDS and signed off (SIGNOFF PASS on c65646a).
+- The arbiter's protected-head rule (cd87eac), found needed by the pipeline
+  model, with the bank bench's two starvation cases.
 - The two Murphi models (`make model`, doc/protocol_models.rst).
 
 Open:
 
+- The whole sign-off run of the bank on the RTL of cd87eac (routed again as
+  run bank-15) is not recorded here yet. Until it is, the bank's last
+  SIGNOFF PASS belongs to c65646a, whose arbiter could starve a read.
+- Three mutants in the new arbiter terms survive at the top (the bars pass);
+  better tests for them are not landed yet.
 - The top level: clock tree (a first trunk-and-tap tree exists, run top-14,
   with setup and hold still failing after it), routing on M1 to M7, the M8
   and M9 mesh fed at bump sites, GDS and a whole `signoff run`.
