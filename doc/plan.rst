@@ -102,7 +102,7 @@ north edge:
    * - ``conflict``
      - out
      - 1
-     - pulses when two or more heads were eligible and one was granted
+     - pulses when two or more heads were ready and one was granted
    * - ``ret_valid``
      - out
      - 2

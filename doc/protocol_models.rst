@@ -50,7 +50,7 @@ jobs were running, so times vary by a factor of about two.
      -
      - 11 min
 
-Compiling each checker takes about 15 s more. The four-queue run is too long
+Compiling each checker takes 15 to 40 s more. The four-queue run is too long
 for the default target and is kept as a separate target. ``make broken``
 builds a copy of a model with one rule broken for every case in the
 Makefile and passes only if each copy fails with its expected message.
@@ -132,8 +132,7 @@ Left out:
 - Tags as numbers, the line space and the 128-bit data.
 - A response FIFO of 4 entries in the default run. A scratch run with 4
   entries, the wait bound at 30 cycles and the tag modulus at 32 found no
-  error in 13,456,869 states, but took 250 s with 6 threads and did not
-  finish within 300 s with 4.
+  error in 22,085,545 states, but took 656 s with 4 threads.
 - The length of the reset. One cycle is modelled, which with equal depths
   clears the same as 64.
 

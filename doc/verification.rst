@@ -226,7 +226,7 @@ Results
 
 The RTL as it stands, with the revised arbiter, passes every run. Run times
 are Verilator's CPU times in the bench check of the sign-off tool, one
-thread. Together the twelve runs take 2.7 s.
+thread. Together the twelve runs take 2.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -237,47 +237,47 @@ thread. Together the twelve runs take 2.7 s.
      - result
    * - workload
      - 5,471
-     - 0.31 s
+     - 0.34 s
      - pass
    * - latency
      - 5,227
-     - 0.23 s
+     - 0.18 s
      - pass
    * - rmw
      - 2,186
-     - 0.09 s
+     - 0.07 s
      - pass
    * - frame
      - 1,757
-     - 0.09 s
+     - 0.07 s
      - pass
    * - core_reset
      - 1,820
-     - 0.10 s
+     - 0.08 s
      - pass
    * - reg_reset
      - 2,101
-     - 0.10 s
+     - 0.09 s
      - pass
    * - registers
      - 7,157
-     - 0.25 s
+     - 0.23 s
      - pass
    * - starve
      - 7,788
-     - 0.42 s
+     - 0.35 s
      - pass
    * - edge
      - 3,184
-     - 0.16 s
+     - 0.10 s
      - pass
    * - credits
      - 6,416
-     - 0.32 s
+     - 0.28 s
      - pass
    * - random, seed 1
      - 7,453
-     - 0.31 s
+     - 0.22 s
      - pass
    * - random, seed 2
      - 7,475
@@ -319,7 +319,7 @@ On the RTL with the revised arbiter, ``signoff run signoff/ncs_top.toml
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 464 s
+   PASS  mutants      2 of 2 items passed, 467 s
    mutants all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
    mutants control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
    coverage lines pass 100 % (at least 90), 473 of 473 covered
@@ -345,19 +345,22 @@ the bank testbench catches all twelve copies, each in at least two of its
 three runs. The top configuration does not run that bench, so the three
 stay survivors there.
 
-At the bank the same command stops before any mutant or coverage figure,
-because the bank testbench fails on the RTL (see Misses):
+At the bank, ``signoff run signoff/ncs_bank.toml --only
+design,bench,mutants,coverage`` gave:
 
 .. code-block:: text
 
-   ERROR coverage     1 of 2 items passed, 106 s
-   ERROR mutants      0 of 1 items passed, 107 s
-           error run: with no mutant on, run test=traffic,seed=1 of ncs_bank_tb does not pass on the RTL as Yosys reads it: BENCH FAIL cycle 481: conflict after cycle 480: expected 0, got 1 (granted queue -1, heads 1111, ready 0101)
+   PASS  mutants      2 of 2 items passed, 202 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+   mutants all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   mutants control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   coverage lines pass 100 % (at least 90), 188 of 188 covered
+   coverage branches pass 100 % (at least 90), 56 of 56 covered
 
-With the scratch copy of the arbiter whose ``conflict`` register also
-requires a grant, the bank's mutant check caught 30 of 30 over all modules
-and 20 of 20 in control logic (96.7% and 85% by ``ncs_tb`` alone), with 100%
-of lines and branches (188 and 56).
+Four of the bank's mutants are caught only by the bank testbench, all in its
+reset run: the inverted edge term of the pipeline (see below), both stuck
+values of ``first[q] && head_read[q]`` and the memory mask compare stuck at 0.
 
 An earlier draw, on the RTL before the arbiter was revised, left four
 survivors. Three of them are caught by ``ncs_tb``:
@@ -400,13 +403,14 @@ mutants and coverage, though not at a release.
 
 The bench writes the four queues and holds ``QUEUE_DEPTH`` credits per queue,
 as a tile port does, so it never writes a full queue. It drives ``ret_grant``
-as the return arbiter would: only when the reported head exists, with the
-second entry taken as the head in the cycle after a grant, and with random
-gaps and pauses or, in the starvation cases, in every third cycle. A ``credit`` pulse shows which head was granted in the cycle
-before, and the bench applies each grant in that order to a reference memory
-with the rules of ``Store`` in the model (byte-mask merge, known bytes only,
-zero data for a void read, the context word for an edge read). In every cycle
-it checks:
+as the return arbiter would, only when the reported head exists and with the
+second entry taken as the head in the cycle after a grant. The gaps between
+grants are random, with pauses, except in the starvation cases, where
+``ret_grant`` comes in every third cycle. A ``credit`` pulse shows which head
+was granted in the cycle before, and the bench applies each grant in that
+order to a reference memory with the rules of ``Store`` in the model
+(byte-mask merge, known bytes only, zero data for a void read, the context
+word for an edge read). In every cycle it checks:
 
 - each response, one cycle after ``ret_grant``, against the oldest read
   granted and not returned: port, tag, data and edge flag, which must be set
@@ -431,8 +435,8 @@ Where the plan leaves a point open, the bench takes these readings:
 - A response FIFO entry that leaves under ``ret_grant`` still holds its slot in
   that cycle, as the plan's wording says and the RTL does.
 - The pointer has no stated reset value. After a reset the bench keeps every
-  pointer position that explains the grants seen so far, and the first few
-  grants narrow them down to one.
+  pointer position that explains the grants seen so far, and later grants
+  narrow them down.
 - Bytes of updates still queued or granted within four cycles of a reset
   become unknown, because they may or may not have been written.
 
@@ -459,7 +463,7 @@ Where the plan leaves a point open, the bench takes these readings:
        ``ret_grant`` and pauses of 8 to 31 cycles, so that reads wait for
        slots while updates pass.
      - 5,106
-     - 0.08 s
+     - 0.10 s
    * - ``+test=reset +seed=3``
      - The same directed part, with a one-cycle reset while the response FIFO
        and all four queues are full, then random traffic with resets of 1 to
@@ -468,11 +472,8 @@ Where the plan leaves a point open, the bench takes these readings:
      - 0.04 s
 
 Every run ends by reading back each word of its six columns. Run times are
-Verilator's CPU times in the sign-off tool's mutant check. On the RTL as it
-stands every run stops at its 20th failure (see Misses), so the cycles and
-times are those of a scratch copy of the arbiter whose ``conflict`` register
-also requires a grant. With that copy the runs also pass with the package's
-``QUEUE_DEPTH`` set to 2 and to 4.
+Verilator's CPU times in the sign-off tool's mutant check. The runs pass with
+the package's ``QUEUE_DEPTH`` set to 2 and to 4 in a scratch copy of the RTL.
 
 In each starvation case port 1 keeps its queue full of line reads and
 context updates, and a context read arrives in cycle 5 at port 2, where the
@@ -525,21 +526,6 @@ of the store would expect.
   and a write of 0 to ``ERROR`` changes nothing.
 - ``valid`` is held high at every tile in the workload, so the figure
   measures the store and not a decoder's gaps.
-
-Misses
-------
-
-- The bank testbench fails in all three runs on ``conflict``. The plan lets
-  ``conflict`` pulse in the cycle after a grant that was made with two or
-  more heads ready, and the interface counts such cycles in ``CONFLICT_B``.
-  The RTL raises ``conflict`` after every cycle with two or more ready heads,
-  also when the masks leave no head eligible and nothing is granted. The
-  first such cycle of the traffic run is cycle 480, where queue 1 is the
-  protected head, queues 0 and 2 are ready and held back by it, and no queue
-  is granted. The check stays in. Until the RTL or the plan is changed, the
-  bank's mutant and coverage checks stop on this run. ``ncs_tb`` still
-  passes, since outside the cases where the count follows from the ports it
-  holds ``CONFLICT_B`` only between a floor and the number of grants.
 
 Not checked
 -----------

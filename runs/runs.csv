@@ -28,3 +28,5 @@ top-12,3dd1a7c+,cts,-35.9,-417.9,-248304.3,-210.7,,,4545.0,37199,ncs_top/top-12.
 top-13,3dd1a7c+,cts,-35.9,-149.0,-13591.9,-131.0,,,4518.5,36836,ncs_top/top-12.rst
 top-14,af00eb3+,cts,-35.9,-149.0,-13591.9,-131.0,295254,,4518.5,36836,ncs_top/top-14.rst
 top-15,6d67cf5+,cts,-35.9,-151.9,-15468.8,-131.0,295254,,4518.5,36836,ncs_top/top-14.rst
+bank-15,6d67cf5+,final,,3.7,0.0,9.2,0,0,2926.6,14446,ncs_bank/bank-15.rst
+bank-16,cd87eac,final,58.9,11.3,0.0,8.5,0,0,2918.6,14351,ncs_bank/bank-15.rst

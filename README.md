@@ -24,8 +24,8 @@ estimate until sign-off.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit 2fcb910 |
-| sustained workload | at least 3.2 accesses per cycle, half updates | 3.883 per cycle, 50.00% updates at depth 6; 3.658 at depth 4 | bench `workload` and `make workload-depth4`, commit 2fcb910 |
+| uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit cd87eac |
+| sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
 | core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
 | bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml`, commit c65646a, run bank-14 |
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +13.6 ps at SS, hold +9.5 ps at FF, both modes | bank sign-off, commit c65646a |
@@ -37,8 +37,8 @@ estimate until sign-off.
 | static IR drop, bank | 1% of the 3% | 0.31% (2.1 mV) at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit c65646a |
 | bank cells | about 20,000 (estimate) | 12,514 synthesized, 14,337 routed, at depth 6 | runs bank-12, bank-14 |
 | top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 26,446 placed (taps left out) | run top-14 |
-| mutants | 85% of 30 and 70% of 20 | top 30 of 30, 20 of 20; bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit 2fcb910 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 2fcb910 |
+| mutants | 85% of 30 and 70% of 20 | top 28 of 30, 19 of 20 (three survivors in the arbiter's masks, listed below); bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit cd87eac |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit cd87eac |
 
 The runs are listed in runs/runs.csv with the commit that each started from;
 a `+` there means that flow files were changed after that commit, and they
@@ -75,8 +75,11 @@ Open:
 - The whole sign-off run of the bank on the RTL of cd87eac (routed again as
   run bank-15) is not recorded here yet. Until it is, the bank's last
   SIGNOFF PASS belongs to c65646a, whose arbiter could starve a read.
-- Three mutants in the new arbiter terms survive at the top (the bars pass);
-  better tests for them are not landed yet.
+- Three mutants in the new arbiter masks survive at the top (survivors 23,
+  26 and 99; the bars pass). They change only which head goes while the
+  protected head waits, which the top's ports show only through latency
+  bounds. The bank's own bench catches them, but the top configuration does
+  not run it, and no better top-level test is landed yet.
 - The top level: clock tree (a first trunk-and-tap tree exists, run top-14,
   with setup and hold still failing after it), routing on M1 to M7, the M8
   and M9 mesh fed at bump sites, GDS and a whole `signoff run`.
