@@ -23,6 +23,21 @@ check_legal
 check_rows_filled
 check_supplies {VDD VSS}
 
+# PORT NET NAMES
+# A net that keeps a port's name without being on that port (the tie net of an
+# unstitched scan output, merged into logic by repair) is joined to the port
+# in any netlist written from the database. Such a net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set named [$block findNet $port]
+  if {$named ne "NULL" && [$named getId] != [[$bterm getNet] getId]} {
+    set name "[regsub -all {[][]} $port _]stray"
+    $named rename $name
+    puts "final: net $port is not on its port, renamed $name"
+  }
+}
+
 # FINAL DATABASE
 write_db $out/6_final.odb
 write_def $out/6_final.def

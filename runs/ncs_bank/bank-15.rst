@@ -45,3 +45,26 @@ The limit in all three is still the queue clock-gate enables from the
 ``req*_valid`` pins. bank-15's layout was timed by ``signoff run --only
 timing`` (setup +7.8 ps, hold +9.2 ps) and then replaced by bank-16, whose
 whole sign-off run is recorded in runs/signoff.csv.
+
+Sign-off of bank-16
+-------------------
+
+The first whole run on bank-16 failed structure, equivalence, rtl, gate-level
+simulation, power and IR drop, all from one cause. A net kept the name
+``scan_out[3]`` after repair had merged the old tie net of that unstitched
+scan output into the arbiter's logic, while the port itself sits on the
+scan-port buffer's net. A netlist written from the database then joins the
+two under the port's name::
+
+    fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[3]
+    fail registers: 100 of 4931 registers' next states differ from the synthesised netlist: g_queue[1].u_queue.count[0], ...
+
+The layout was right, only the name was wrong, so the final stage now renames
+any net that carries a port's name without being on that port, and only the
+final and GDS stages ran again::
+
+    final: net scan_out[3] is not on its port, renamed scan_out_3_stray
+
+The whole run then gave SIGNOFF PASS: setup +11.2 ps at SS, hold +8.5 ps at
+FF, IR drop 0.27% at 21.5 mW, 14,351 placed cells at 56.9%. bank-14 escaped
+the fault only because its chain ends fell elsewhere.

@@ -27,15 +27,15 @@ estimate until sign-off.
 | uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit cd87eac |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
 | core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
-| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml`, commit c65646a, run bank-14 |
-| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +13.6 ps at SS, hold +9.5 ps at FF, both modes | bank sign-off, commit c65646a |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml` on run bank-16, commit BANKCOMMIT |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, commit BANKCOMMIT |
 | core clock, top, placed | within about 5% (-47 ps) | WNS -35.9 ps, TNS -52.2 ps over four endpoints, on the routed bank's views | run top-14 |
-| partition utilization | 54% | 53.9% at the floorplan, 54.7% placed, 56.9% routed | runs bank-12, bank-14; bank sign-off |
+| partition utilization | 54% | 53.9% at the floorplan, 56.9% routed | runs bank-12, bank-16; bank sign-off |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 142.3 um (6.17 to 1), channels 11.66 um | run top-14 |
 | partition layers | M1 to M5 | M1 to M5 | scripts/check_floorplan.py |
-| SLVT share | at most 28% of cells | bank 22.8% routed, top 0.3% placed | runs bank-14, top-14 |
-| static IR drop, bank | 1% of the 3% | 0.31% (2.1 mV) at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit c65646a |
-| bank cells | about 20,000 (estimate) | 12,514 synthesized, 14,337 routed, at depth 6 | runs bank-12, bank-14 |
+| SLVT share | at most 28% of cells | bank 24.9% routed, top 0.3% placed | runs bank-16, top-14 |
+| static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit BANKCOMMIT |
+| bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
 | top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 26,446 placed (taps left out) | run top-14 |
 | mutants | 85% of 30 and 70% of 20 | top 28 of 30, 19 of 20 (three survivors in the arbiter's masks, listed below); bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit cd87eac |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit cd87eac |
@@ -45,12 +45,10 @@ a `+` there means that flow files were changed after that commit, and they
 were committed in the commit that added the run's row.
 
 `QUEUE_DEPTH` is set to 6, the largest accepted depth, because even there the
-bank is below the planned cell count. The bank partition was signed off on
-commit c65646a: a whole `signoff run signoff/ncs_bank.toml` gave SIGNOFF PASS
-in both modes at every corner, with nothing pending. Commit cd87eac then
-changed the bank's arbiter after the Murphi pipeline model found a starvation
-case, so the bank is routed and signed off again on the new RTL (see the
-status below). Its SRAM paths rest on
+bank is below the planned cell count. The bank partition is signed off: a
+whole `signoff run signoff/ncs_bank.toml` on commit BANKCOMMIT (run bank-16,
+with the arbiter's protected-head rule) gave SIGNOFF PASS in both modes at
+every corner, with nothing pending. Its SRAM paths rest on
 the kit's typical-only view and are estimates. The top is placed and has a
 first clock tree, and is not signed off, so the store as a whole is not signed
 off.
@@ -65,16 +63,13 @@ Closed:
   bench, mutants and coverage passing at both levels.
 - Constraints by mode and level, port budgets for the bank, the flow library,
   and both levels placed on their designed floorplans.
-- The bank partition routed to GDS and signed off (SIGNOFF PASS on c65646a).
+- The bank partition routed to GDS and signed off (SIGNOFF PASS, run bank-16).
 - The arbiter's protected-head rule (cd87eac), found needed by the pipeline
   model, with the bank bench's two starvation cases.
 - The two Murphi models (`make model`, doc/protocol_models.rst).
 
 Open:
 
-- The whole sign-off run of the bank on the RTL of cd87eac (routed again as
-  run bank-15) is not recorded here yet. Until it is, the bank's last
-  SIGNOFF PASS belongs to c65646a, whose arbiter could starve a read.
 - Three mutants in the new arbiter masks survive at the top (survivors 23,
   26 and 99; the bars pass). They change only which head goes while the
   protected head waits, which the top's ports show only through latency
