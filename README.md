@@ -27,14 +27,14 @@ estimate until sign-off.
 | uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit cd87eac |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
 | core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
-| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml` on run bank-16, commit BANKCOMMIT |
-| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, commit BANKCOMMIT |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml` on run bank-16, commit d6c35c3 |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, commit d6c35c3 |
 | core clock, top, placed | within about 5% (-47 ps) | WNS -35.9 ps, TNS -52.2 ps over four endpoints, on the routed bank's views | run top-14 |
 | partition utilization | 54% | 53.9% at the floorplan, 56.9% routed | runs bank-12, bank-16; bank sign-off |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 142.3 um (6.17 to 1), channels 11.66 um | run top-14 |
 | partition layers | M1 to M5 | M1 to M5 | scripts/check_floorplan.py |
 | SLVT share | at most 28% of cells | bank 24.9% routed, top 0.3% placed | runs bank-16, top-14 |
-| static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit BANKCOMMIT |
+| static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit d6c35c3 |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
 | top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 26,446 placed (taps left out) | run top-14 |
 | mutants | 85% of 30 and 70% of 20 | top 28 of 30, 19 of 20 (three survivors in the arbiter's masks, listed below); bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit cd87eac |
@@ -46,7 +46,7 @@ were committed in the commit that added the run's row.
 
 `QUEUE_DEPTH` is set to 6, the largest accepted depth, because even there the
 bank is below the planned cell count. The bank partition is signed off: a
-whole `signoff run signoff/ncs_bank.toml` on commit BANKCOMMIT (run bank-16,
+whole `signoff run signoff/ncs_bank.toml` on commit d6c35c3 (run bank-16,
 with the arbiter's protected-head rule) gave SIGNOFF PASS in both modes at
 every corner, with nothing pending. Its SRAM paths rest on
 the kit's typical-only view and are estimates. The top is placed and has a
