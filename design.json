@@ -66,7 +66,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=registers",
-      "+test=starve",
+      "+test=starve +then=gaps",
       "+test=edge",
       "+test=credits",
       "+test=random +seed=1",

@@ -196,7 +196,9 @@ An uncontended read returns 8 cycles after acceptance: accepted in cycle 0,
 request in every cycle, and return one response in every cycle. A masked
 update holds its memory for two cycles (read and write), so back-to-back
 updates to one memory of one bank run at one every two cycles, while requests
-to the other two memories of that bank fill the gaps.
+to the other two memories of that bank fill the gaps. A bank holds its
+context words in one memory and its line words in the other two, words 0 and
+2 of a column in one and words 1 and 3 in the other.
 
 Each port holds ``QUEUE_DEPTH`` credits per bank (6 in this build). A request
 whose bank has no credit waits at the head of the port and stops the port's

@@ -187,13 +187,24 @@ Runs
        bits 1:0, back-to-back accesses with ``reg_req`` held high, ``ERROR``
        bit by bit, ``CONFLICT_B`` counts and clears on every bank, and
        second review, case 2, for a ``CONFLICT`` and an ``ERROR`` read.
-   * - ``+test=starve``
+   * - ``+test=starve +then=gaps``
      - On every bank: port 2 streams context updates and ports 1 and 3 line
        reads while port 0's context read waits at its queue head (second
        review, case 1), then the R6 pattern. Port 0's read is held to 72
        cycles while port 0 keeps sending to other banks (R6). Last, on every
        bank, all four ports stream 100 reads each at the same time, and every
-       read must be answered within 256 cycles.
+       read must be answered within 256 cycles. The run then goes on with the
+       case ``gaps``. One port streams masked updates to a single word while
+       another streams reads of the other space in the same bank, and a second
+       pair does the same on the bank four places on. The updates run at one
+       every two cycles and the reads must fill the gaps, so the bank takes one
+       request per cycle. Over 96 cycles, after 32 of warm-up, the pair must
+       accept at least 96 less 2 x (``QUEUE_DEPTH`` + 2) requests (80 at depth
+       6), because each port holds at most two in its input buffer and
+       ``QUEUE_DEPTH`` behind its credits. Every ordered pair of ports is run
+       on every bank, with context updates against line reads and line updates
+       against context reads in turn. The check is kept only at a depth of 4 or
+       more.
    * - ``+test=edge``
      - The flag pair through fill, full, ack and empty. A snapshot waits at
        the port head with both buffers full while the port's later requests
@@ -226,7 +237,7 @@ Results
 
 The RTL as it stands, with the revised arbiter, passes every run. Run times
 are Verilator's CPU times in the bench check of the sign-off tool, one
-thread. Together the twelve runs take 2.3 s.
+thread. Together the twelve runs take 3.0 s.
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +274,9 @@ thread. Together the twelve runs take 2.3 s.
      - 7,157
      - 0.23 s
      - pass
-   * - starve
-     - 7,788
-     - 0.35 s
+   * - starve, then gaps
+     - 17,906
+     - 0.99 s
      - pass
    * - edge
      - 3,184
@@ -314,18 +325,19 @@ repeated that run.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-On the RTL with the revised arbiter, ``signoff run signoff/ncs_top.toml
---only design,bench,mutants,coverage`` gave:
+On the RTL with the revised arbiter and the ``gaps`` case in the starve run,
+``signoff run signoff/ncs_top.toml --only mutants`` and ``--only coverage``
+gave:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 467 s
-   mutants all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 2 set aside)
-   mutants control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   mutants all pass 100 % (at least 85), 30 of 30 caught (2 set aside)
+   mutants control pass 100 % (at least 70), 20 of 20 caught
    coverage lines pass 100 % (at least 90), 473 of 473 covered
    coverage branches pass 100 % (at least 90), 192 of 192 covered
 
-The three survivors at the top all sit in the masks of the bank arbiter:
+Before the ``gaps`` case, three mutants survived at the top, all in the masks
+of the bank arbiter:
 
 - Survivor 23, bit 0 of ``head_resource[q] & first_resource`` stuck at 1 in
   bank 4, so one queue's head is eligible only while it is the protected
@@ -336,14 +348,12 @@ The three survivors at the top all sit in the masks of the bank arbiter:
 - Survivor 99, queue 0's ``head_read`` stuck at 1 in ``first_read`` of bank
   2, so a protected update of queue 0 also holds back the reads.
 
-Each of them changes only which head is granted in a cycle in which the
-protected head waits. ``ncs_tb`` sees the bank arbiter only through latency
-bounds (see Not checked), and its twelve runs have no room for an exact
-grant check. The bank testbench checks every grant. We rebuilt each survivor
-in a scratch copy of the arbiter, on each of the four queues in turn, and
-the bank testbench catches all twelve copies, each in at least two of its
-three runs. The top configuration does not run that bench, so the three
-stay survivors there.
+Each of them leaves the bank's other memories idle in the second cycle of a
+masked update, where the interface has requests to those memories fill the
+gap. The ``gaps`` case measures that rate at the ports. On the RTL each pair
+of ports gets exactly 96 requests accepted in its 96-cycle window, and under
+each of the three mutants 64, below the bound of 80. The bank testbench
+catches them too.
 
 At the bank, ``signoff run signoff/ncs_bank.toml --only
 design,bench,mutants,coverage`` gave:

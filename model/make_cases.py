@@ -43,6 +43,8 @@ WORKLOAD = 25
 WORKLOAD_SUM = 26
 NOTE = 27
 TEST_MODE = 28
+CHECK_ACCEPTED = 29
+REPEAT = 30
 
 # REQUEST FLAGS
 RESPOND = 1
@@ -88,6 +90,8 @@ class Script:
         self.index = [0] * PORTS
         self.drained = True
         self.dirty = {}
+        self.sent = [[] for _ in range(PORTS)]
+        self.copies = []
         for identifier, value in RULES.values():
             self.emit(PARAM, identifier, x=value)
 
@@ -121,7 +125,24 @@ class Script:
         self.drained = False
         if op == UPDATE and self.store._in_frame(column):
             self.dirty[(space, column, word if space == LINE else 0)] = port
+        self.sent[port] = self.sent[port][-7:] + [((op, space, word, column, mask, data), outcome)]
         return outcome
+
+    def repeat(self, port, span, count):
+        """Sends the port's last span requests again, count times over.
+
+        The bench copies each request with its expected word, so the model's
+        outcome of every copy must match the original's.
+        """
+        group = self.sent[port][-span:]
+        if len(group) != span:
+            raise ValueError(f"{self.name}: port {port} has not sent {span} requests to repeat")
+        self.emit(REPEAT, port, x=(span << 16) | count, y=self.index[port])
+        for _ in range(count):
+            for fields, original in group:
+                self.copies.append((original, self.store.request(port, *fields)))
+        self.index[port] += span * count
+        self.drained = False
 
     def read(self, port, column, space=CONTEXT, word=0, limit=0, figure=False):
         return self.req(port, READ, space, word, column, limit=limit, figure=figure)
@@ -248,6 +269,9 @@ class Script:
     def check_streak(self, port, length):
         self.emit(CHECK_STREAK, port, x=length)
 
+    def check_accepted(self, ports, low, high=NEVER):
+        self.emit(CHECK_ACCEPTED, sum(1 << port for port in ports), x=low, y=high)
+
     def hold(self, port):
         self.emit(HOLD, port)
 
@@ -286,6 +310,10 @@ class Script:
                 ((y & 0xFFFFFFFF) << 288) | (request << 128) | (data & WORD_ONES))
 
     def write(self, folder):
+        for original, copy in self.copies:
+            if (copy.respond, copy.edge, copy.bank, copy.data, copy.care) != (
+                    original.respond, original.edge, original.bank, original.data, original.care):
+                raise ValueError(f"{self.name}: a repeated request of port {copy.port} differs from its original")
         if len(self.lines) > SCRIPT_LINES:
             raise ValueError(f"{self.name}: {len(self.lines)} lines, the bench holds {SCRIPT_LINES}")
         path = Path(folder) / f"{self.name}.hex"
@@ -928,6 +956,64 @@ def case_starve(s):
     s.end()
 
 
+# GAP FILLING
+# One port streams updates to a single word, which run at one every two
+# cycles, while a second port streams reads of the other space on the same
+# bank to fill the gaps. A second pair does the same on the bank four places
+# on. Between acceptance and the bank a port holds at most two requests in its
+# input buffer and QUEUE_DEPTH behind its credits, so while the bank takes one
+# request per cycle, the pair accepts at least the window less twice that.
+GAP_WARMUP = 32
+GAP_WINDOW = 96
+
+
+def case_gaps(s):
+    held = 2 * (DEPTH + 2)
+    updates = (GAP_WARMUP + GAP_WINDOW) // 2 + DEPTH + 4
+    reads = GAP_WARMUP + GAP_WINDOW + DEPTH + 4
+    s.note("init")
+    for port in range(PORTS):
+        for bank in range(BANKS):
+            s.fill(port, column_at(bank, 100 + port))
+    s.drain()
+
+    # Consecutive phases use other banks, so what is left of one phase does
+    # not meet the next one's pairs.
+    for swap in range(2):
+        for partner in range(1, PORTS):
+            pairs = [(0, partner), tuple(port for port in range(1, PORTS) if port != partner)]
+            if swap:
+                pairs = [(reader, updater) for updater, reader in pairs]
+            for first in range(BANKS):
+                context_updates = (first + swap) % 2 == 0
+                s.note(f"pairs {pairs[0][0]}{pairs[0][1]} {pairs[1][0]}{pairs[1][1]} {first}")
+                for (updater, reader), bank in zip(pairs, (first, (first + BANKS // 2) % BANKS)):
+                    column = column_at(bank, 100 + updater)
+                    if context_updates:
+                        s.update(updater, column, mask=s.rng.getrandbits(16))
+                    else:
+                        s.update(updater, column, LINE, (first + partner) % 4, s.rng.getrandbits(16))
+                    s.repeat(updater, 1, updates - 1)
+                    column = column_at(bank, 100 + reader)
+                    if context_updates:
+                        for word in range(4):
+                            s.read(reader, column, LINE, word)
+                        s.repeat(reader, 4, reads // 4 - 1)
+                    else:
+                        s.read(reader, column)
+                        s.repeat(reader, 1, reads - 1)
+                s.step(GAP_WARMUP)
+                for pair in pairs:
+                    for port in pair:
+                        s.mark(port)
+                s.step(GAP_WINDOW)
+                if FULL_RATE:
+                    for pair in pairs:
+                        s.check_accepted(pair, GAP_WINDOW - held, GAP_WINDOW + held)
+                s.wait_sent()
+    s.end()
+
+
 # EDGE SNAPSHOTS
 def case_edge(s):
     bounds = (100, 301, 602, 903)
@@ -1247,6 +1333,7 @@ CASES = {
     "starve": case_starve,
     "edge": case_edge,
     "credits": case_credits,
+    "gaps": case_gaps,
     "random_1": case_random,
     "random_2": case_random,
 }

@@ -32,6 +32,8 @@ module ncs_tb;
   localparam int CMD_WORKLOAD_SUM = 26;
   localparam int CMD_NOTE = 27;
   localparam int CMD_TEST_MODE = 28;
+  localparam int CMD_CHECK_ACCEPTED = 29;
+  localparam int CMD_REPEAT = 30;
   localparam int WAIT_END = 100;
 
   // RULES
@@ -170,6 +172,7 @@ module ncs_tb;
   string        test_name;
   string        case_file;
   string        case_folder;
+  string        next_case;                     // a second case that the run goes on with
   int           seed;
   real          period_ns;
   logic [383:0] script [SCRIPT_LINES];
@@ -205,6 +208,7 @@ module ncs_tb;
   int          armed_since [PORTS];
   int          last_accept;
   int          stalls [PORTS];
+  int          marked_accepts [PORTS];
   int          not_ready [PORTS];
   int          streak [PORTS];
   int          best_streak [PORTS];
@@ -375,17 +379,11 @@ module ncs_tb;
     void'($value$plusargs("seed=%d", seed));
     case_folder = "tests/cases";
     void'($value$plusargs("cases=%s", case_folder));
+    next_case = "";
+    void'($value$plusargs("then=%s", next_case));
     case_file = (test_name == "random") ? $sformatf("%s/random_%0d.hex", case_folder, seed)
                                         : $sformatf("%s/%s.hex", case_folder, test_name);
-    for (int i = 0; i < SCRIPT_LINES; i++) begin
-      script[i] = '0;
-    end
-    $readmemh(case_file, script);
-    if (script[0][383:376] != CMD_PARAM) begin
-      $display("BENCH FAIL no case file %s", case_file);
-      $finish;
-    end
-    $display("bench: test %s from %s", test_name, case_file);
+    load_case(case_file);
 
     rules[RULE_RESPONSE_BOUND] = 256;
     rules[RULE_RESET_ENTRY] = 8;
@@ -404,6 +402,7 @@ module ncs_tb;
       port_hold[p] = 0;
       port_armed[p] = 0;
       stalls[p] = 0;
+      marked_accepts[p] = 0;
       not_ready[p] = 0;
       streak[p] = 0;
       best_streak[p] = 0;
@@ -526,6 +525,20 @@ module ncs_tb;
       end
     end
   end
+
+  // CASE FILES
+  task automatic load_case(input string file);
+    for (int i = 0; i < SCRIPT_LINES; i++) begin
+      script[i] = '0;
+    end
+    $readmemh(file, script);
+    if (script[0][383:376] != CMD_PARAM) begin
+      $display("BENCH FAIL no case file %s", file);
+      $finish;
+    end
+    pc = 0;
+    $display("bench: cycle %0d test %s from %s", cycle, test_name, file);
+  endtask
 
   // RESET CONTROL
   task automatic start_reset_window();
@@ -662,7 +675,10 @@ module ncs_tb;
           end
           return;
         end
-        if (wait_kind == WAIT_END) begin
+        if (wait_kind == WAIT_END && next_case != "") begin
+          load_case($sformatf("%s/%s.hex", case_folder, next_case));
+          next_case = "";
+        end else if (wait_kind == WAIT_END) begin
           finish_run();
           return;
         end
@@ -695,6 +711,19 @@ module ncs_tb;
           item.bank = x[7:0];
           item.index = y;
           push(unit, item);
+        end
+        CMD_REPEAT: begin
+          int span;
+          int base;
+          span = int'(x[31:16]);
+          base = send_head[unit] + send_count[unit] - span + SEND_SLOTS;
+          for (int copy = 0; copy < int'(x[15:0]); copy++) begin
+            for (int k = 0; k < span; k++) begin
+              item = send_ring[unit][(base + k) % SEND_SLOTS];
+              item.index = y + copy * span + k;
+              push(unit, item);
+            end
+          end
         end
         CMD_STEP, CMD_DRAIN, CMD_WAIT_SENT, CMD_REG_WAIT: begin
           wait_kind = command;
@@ -734,6 +763,7 @@ module ncs_tb;
         CMD_QUIET: quiet_until[unit] = cycle + x;
         CMD_MARK: begin
           stalls[unit] = 0;
+          marked_accepts[unit] = 0;
           not_ready[unit] = 0;
           best_streak[unit] = 0;
           streak[unit] = 0;
@@ -753,6 +783,19 @@ module ncs_tb;
           if (best_streak[unit] < x) begin
             fail($sformatf("port %0d: longest run of responses in consecutive cycles %0d, expected %0d", unit,
                            best_streak[unit], x));
+          end
+        end
+        CMD_CHECK_ACCEPTED: begin
+          int total;
+          total = 0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (unit[p]) begin
+              total += marked_accepts[p];
+            end
+          end
+          if (total < x || total > y) begin
+            fail($sformatf("ports %b: %0d requests accepted since their mark, expected %0d to %0d", unit[PORTS-1:0],
+                           total, x, y));
           end
         end
         CMD_TEST_MODE: test_mode = x[0];
@@ -1117,6 +1160,7 @@ module ncs_tb;
     tag_count[p]++;
     last_accept = cycle;
     accepted_total++;
+    marked_accepts[p]++;
     if (workload) begin
       work_accepted[p]++;
       if (window_start >= 0 && cycle >= window_start && cycle < window_start + rules[RULE_WORK_WINDOW]) begin
