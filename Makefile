@@ -11,6 +11,10 @@ all: check
 
 include flow/flow.mk
 include flow/top.mk
+include flow/sims.mk
+include flow/timing.mk
+include flow/targets.mk
+include flow/handoff.mk
 
 # PROTOCOL MODELS
 model:
