@@ -55,6 +55,18 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # The chains' outputs are read only in the test modes. Hold stays checked.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# Chain 0 steps from the core clock's registers to the register clock's at
+# one scan input and ends on a register clock's register. No register takes
+# its scan input in this mode, so neither step is a crossing here. Both are
+# timed in the shift mode, where the tester drives the two clocks at one
+# period. The netlist has scan inputs only from the floorplan on.
+set register_scan_inputs [get_pins -quiet -of_objects [all_registers -clock reg_clk -cells] \
+  -filter "lib_pin_name == SI"]
+if {[llength $register_scan_inputs]} {
+  set_false_path -from [get_clocks clk] -to $register_scan_inputs
+}
+set_false_path -hold -from [get_clocks reg_clk] -to [get_ports {scan_out[*]}]
+
 # RESETS
 set_input_delay {*}$core_side 0.0 [get_ports rst_n]
 set_input_delay {*}$register_side 0.0 [get_ports reg_rst_n]

@@ -436,24 +436,50 @@ Clocking
 --------
 
 ``clk`` enters at the north centre and runs east and west on a trunk in the
-band. Its taps drive each bank's ``clk`` pin and the top's leaf groups, with
-the top's leaves balanced to the banks' own insertion delay, so that the hops
-between band and bank see little skew. ``reg_clk`` enters at the west edge and
-clocks only the register block there. In the ``shift`` mode both clocks run at
-10 ns with ``scan_en`` high.
+band: three levels of equal BUFx24 branches end in one tap over each bank.
+Each tap drives its bank's ``clk`` pin, the clock gates over its eighth of the
+strip, and one local buffer whose tree reaches the ungated registers there.
+A gated register is therefore a gate and a tree away from its tap, as an
+ungated one is a buffer and a tree. The tree builder balances each net on its
+own, so the flow then measures every branch from the tap to its registers'
+mean arrival and puts delay buffers in front of the faster branches until all
+match the slowest. A bank counts as a branch with its own insertion delay
+(about 110 ps at SS), so that the hops between band and bank see little skew.
+``reg_clk`` enters at the west edge and clocks only the register block there.
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 
 Inside a bank, the SRAMs' clock pins hang on the register tree, not on a
 macro tree of their own, so that the SRAM's read data and the stage R
 registers share their clock.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every clock gate takes ``scan_en`` as
+its test enable. A bank has four chains, stitched by location. The top has
+eight chains: chain k enters at ``scan_in[k]``, runs through bank k's four
+chains in turn, and then through the top's own registers over bank k before it
+leaves at ``scan_out[k]``. The register domain's 118 registers stand at the
+west end and go last in chain 0, which ends on the ``reg_ack`` register. The
+chains therefore cross from ``clk`` to ``reg_clk`` once, at one scan input, and
+that step is timed in the ``shift`` mode, where the tester drives both clocks
+at one period. ASAP7's scan flip-flops have an inverting output only, so every
+stage inverts.
 
 Power
 -----
 
 The static IR drop limit of 3% is split 1% in a bank and 2% at the top,
 because the drops add. A bank's grid runs on M1, M2 and M5 with M5 pins. The
-top's mesh runs on M8 and M9, fed at bump sites, with stacked vias to the
-banks' M5. Macro power is taken as the specification gives it: 2.0 mW for each
-256x128 macro and 0.8 mW for each 128x64 macro.
+top's mesh runs on M8 (1.6 um straps, a pair every 20 um) and M9 (1.6 um
+straps, a pair every 40 um), with stacked vias to the banks' M5. It is fed at
+bump sites in four rows over the strip, one site over each pair of M9 straps
+in each row, alternating between the rails from site to site and from row to
+row, so that a rail's bumps stand about 53 um apart. A bump's 16 um pad feeds
+its strap at five points, which sign-off takes as its feed points
+(signoff/ncs_top_bumps.toml, written by scripts/bumps.py from the floorplan).
+Macro power is taken as the specification gives it: 2.0 mW for each 256x128
+macro and 0.8 mW for each 128x64 macro.
 
 Budgets
 -------

@@ -1,13 +1,14 @@
 # SETTINGS
 # The top runs on its own pinned thread count, whatever THREADS says.
 top_threads ?= 4
+top_route_threads ?= 8
 top_period_ps ?= 943.4
 top_dir = $(BUILD)/ncs_top
 top_setup = flow/ncs_top/setup.tcl
 top_rtl ?= rtl/ncs_pkg.sv $(filter-out rtl/ncs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 top_constraints = constraints/ncs_common.tcl constraints/ncs_top_func.sdc constraints/ncs_top_shift.sdc
 top_library = flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/reports.tcl \
-  flow/ncs_top/checks.tcl flow/ncs_top/reports.tcl
+  flow/ncs_top/checks.tcl flow/ncs_top/reports.tcl flow/ncs_top/scan.tcl
 top_openroad = openroad -no_init -no_splash -threads $(top_threads) -exit
 top_env = FLOW_DIR=flow BLOCK_BUILD=$(top_dir) VIEW_DIR=$(bank_view_dir) BLOCK_RTL="$(top_rtl)" \
   THREADS=$(top_threads) PERIOD_PS=$(top_period_ps)
@@ -26,7 +27,7 @@ bank_views = $(bank_view_dir)/ncs_bank.lef $(foreach tag,SS FF TT,$(bank_view_di
 bank_view_env = FLOW_DIR=flow VIEW_DIR=$(bank_view_dir) BANK_DB=$(bank_view_db) \
   BANK_CLOCK_TREE=$(bank_clock_tree) THREADS=1
 
-.PHONY: bank-views top-synth top-floorplan top-place top-clock
+.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-route top-final top-gds
 
 $(bank_standin_dir)/2_floorplan.odb: $(BUILD)/ncs_bank/1_synth.v
 	@mkdir -p $(bank_standin_dir)/reports
@@ -65,11 +66,36 @@ top-floorplan: top-synth bank-views
 top-place: top-floorplan
 	@$(flow_stage) $(top_dir) 3_place $(top_dir)/3_place.odb "$(top_settings)" \
 	  $(top_dir)/2_floorplan.odb $(bank_views) flow/ncs_top/place.tcl flow/ncs_top/picture.py \
-	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT $(top_library) $(top_constraints) -- \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,SCAN $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/place.tcl
 
 top-clock: top-place
 	@$(flow_stage) $(top_dir) 4_cts $(top_dir)/4_cts.odb "$(top_settings)" \
 	  $(top_dir)/3_place.odb $(bank_views) flow/ncs_top/clock.tcl flow/ncs_top/picture.py \
-	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK $(top_library) $(top_constraints) -- \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/clock.tcl
+
+top-grt: top-clock
+	@$(flow_stage) $(top_dir) 5_1_grt $(top_dir)/5_1_grt.odb "$(top_settings)" \
+	  $(top_dir)/4_cts.odb $(bank_views) flow/ncs_top/grt.tcl \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
+	  env $(top_env) $(top_openroad) flow/ncs_top/grt.tcl
+
+top-route: top-grt
+	@$(flow_stage) $(top_dir) 5_route $(top_dir)/5_route.odb "$(top_settings) ROUTE_THREADS=$(top_route_threads)" \
+	  $(top_dir)/5_1_grt.odb $(bank_views) flow/ncs_top/route.tcl \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) -- \
+	  env $(top_env) THREADS=$(top_route_threads) \
+	    openroad -no_init -no_splash -threads $(top_route_threads) -exit flow/ncs_top/route.tcl
+
+top-final: top-route
+	@$(flow_stage) $(top_dir) 6_final $(top_dir)/6_final.odb "$(top_settings)" \
+	  $(top_dir)/5_route.odb $(bank_views) flow/ncs_top/final.tcl \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
+	  env $(top_env) $(top_openroad) flow/ncs_top/final.tcl
+
+top-gds: top-final
+	@$(flow_stage) $(top_dir) 6_gds $(top_dir)/6_final.gds "$(top_settings)" \
+	  $(top_dir)/6_final.def $(bank_view_dir)/6_final.gds $(bank_view_dir)/ncs_bank.lef flow/ncs_top/gds.tcl \
+	  flow/lib/layout_picture.py $(top_setup):DESIGN,SYNTHESIS flow/lib/platform.tcl -- \
+	  env $(top_env) $(top_openroad) flow/ncs_top/gds.tcl

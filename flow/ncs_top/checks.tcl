@@ -28,8 +28,12 @@ proc partition_driven {port} {
 }
 
 # Every path between the two clocks ends at a set_max_delay bound in setup
-# and at no check in hold.
+# and at no check in hold. The scan chains cross from clk to reg_clk only
+# while scan_en is high, in the shift mode, where the tester drives both
+# clocks at one period, so the check holds scan_en low. A caller that
+# leaves scan_en free frees it again.
 proc check_crossings_bounded {clock_a clock_b} {
+  set_case_analysis 0 [get_ports scan_en]
   set loose 0
   foreach {from to} [list $clock_a $clock_b $clock_b $clock_a] {
     foreach side {max min} {

@@ -82,34 +82,73 @@ for {set depth 1} {$depth <= 3} {incr depth} {
   set level $next
 }
 
-# Each sink goes to the tap over its eighth of the core. The banks' clock
-# pins wait until the local trees are built: on a tree they would form a
-# macro branch of their own.
+# Each sink goes to the tap over its eighth of the core. Clock gates hang on
+# the tap itself and the registers on a local net behind one buffer beside
+# the tap, so that a gated register is a gate and a tree away from the tap,
+# as an ungated one is a buffer and a tree. Registers in the south margin get
+# a local buffer of their own there, since one tree over both sides of a bank
+# spread its arrivals by 100 ps. The banks' clock pins wait until the local
+# trees are built: on a tree they would form a macro branch of their own.
 set segment [expr {$core_width / [llength $level]}]
+set bank_bottom [ord::dbu_to_microns [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set bank_bottom [expr {min($bank_bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+  }
+}
+set south_y [expr {[ord::dbu_to_microns [$core yMin]] + ($bank_bottom - [ord::dbu_to_microns [$core yMin]]) / 2}]
+
 set bank_clocks {}
+set groups {}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   set index [expr {min([llength $level] - 1, max(0, int(([ord::dbu_to_microns $x] - $core_x0) / $segment)))}]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
     lappend bank_clocks [list $iterm [lindex $level $index 1]]
-  } else {
+  } elseif {[string match ICG* [$master getName]]} {
     $iterm connect [lindex $level $index 1]
+  } else {
+    set side [expr {[ord::dbu_to_microns $y] < $bank_bottom ? "south" : "north"}]
+    dict lappend groups [list $index $side] $iterm
   }
 }
 
+set local_master [[ord::get_db] findMaster $local_buffer]
+set local_nets {}
+set local_places {}
+dict for {group iterms} $groups {
+  lassign $group index side
+  lassign [lindex $level $index] x tap_net
+  set name clk_local_${side}_$index
+  set y [expr {$side eq "north" ? $trunk_y : $south_y}]
+  set inst [odb::dbInst_create $block $local_master $name]
+  dict set local_places $name [list [expr {$x + $local_offset}] $y]
+  $inst setLocation [ord::microns_to_dbu [expr {$x + $local_offset}]] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $tap_net
+  set local_net [odb::dbNet_create $block ${name}_net]
+  $local_net setSigType CLOCK
+  [$inst findITerm Y] connect $local_net
+  foreach iterm $iterms {
+    $iterm connect $local_net
+  }
+  lappend local_nets $local_net
+}
+
 # LOCAL TREES
-# Under each tap, under each clock gate and on reg_clk. Nets left out of the
-# list keep their buffers. The builder finds no listed net whose name has
-# escaped brackets, so the gated clock nets are renamed.
-set tree_nets [lmap tap $level { lindex $tap 1 }]
+# Under each local buffer, under each clock gate and on reg_clk. Nets left
+# out of the list keep their buffers. The builder finds no listed net whose
+# name has escaped brackets, so the gated clock nets are renamed.
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
-    $net rename gated_clk_[llength $tree_nets]
-    lappend tree_nets $net
+    $net rename gated_clk_[llength $gated_nets]
+    lappend gated_nets $net
   }
 }
-lappend tree_nets [[$block findBTerm $register_clock_port] getNet]
+set tree_nets [concat $local_nets $gated_nets [[$block findBTerm $register_clock_port] getNet]]
 
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
@@ -117,20 +156,22 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
-# The builder moves each tap buffer to the middle of its sinks, some of which
-# stand in the south margin, and so over a bank. The taps go back onto the
-# trunk.
+# The builder moves the driver of each listed net to the middle of its
+# sinks. The taps go back onto the trunk and the local buffers to their
+# places beside them.
 dict for {name x} $trunk_places {
   [$block findInst $name] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $trunk_y]
 }
-
-# A bank's registers see the clock one insertion delay after its pin, about
-# the depth of a local tree, so each bank hangs on its own tap.
+dict for {name place} $local_places {
+  lassign $place x y
+  [$block findInst $name] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
 foreach bank $bank_clocks {
   lassign $bank iterm net
   $iterm connect $net
 }
 global_connect
+detailed_placement
 
 # CONSTRAINTS
 # Port budgets count from the registers' mean clock arrival once the tree
@@ -142,9 +183,155 @@ set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 check_top_constraints
+unset_case_analysis [get_ports scan_en]
 
-# The gated branches are not balanced yet (the reports show by how much), so
-# timing repair waits for the next version of the tree.
+# BALANCE
+# The builder balances each net alone, so a branch (a local net or a gated
+# net) is measured from its input at the tap to its registers' mean arrival,
+# and every branch is brought to the slowest by buffers in front of it. A
+# bank counts as a branch with its own insertion delay.
+estimate_parasitics -placement
+
+# In ps, as the constraints give time
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "clock: [$net getName] has no driver"
+}
+
+# From the tap's output, so that the wire to the branch counts too
+proc branch_delay {tap_pin net} {
+  set sum 0.0
+  set count 0
+  foreach iterm [sinks_below $net] {
+    set sum [expr {$sum + [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no registers below [$net getName]"
+  }
+  return [expr {$sum / $count - [pin_arrival $tap_pin]}]
+}
+
+proc tap_output {pin} {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  return [[net_driver $net] getName]/Y
+}
+
+# The registers' clock pins under a net, through the tree's buffers
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} {
+      # The builder's dummy loads drive nothing
+      set output [[$iterm getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend found {*}[sinks_below [$output getNet]]
+    } elseif {[$master isSequential]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Each branch as {input pin, tap output, net below or bank}
+set branches {}
+foreach net [concat $local_nets $gated_nets] {
+  set driver [net_driver $net]
+  set pin [$driver getName]/[expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+  lappend branches [list $pin [tap_output $pin] $net]
+}
+foreach bank $bank_clocks {
+  set pin [[[lindex $bank 0] getInst] getName]/$clock_port
+  lappend branches [list $pin [tap_output $pin] bank]
+}
+
+proc measure_branches {branches} {
+  global bank_insertion
+  set delays {}
+  foreach branch $branches {
+    lassign $branch pin tap_pin net
+    if {$net eq "bank"} {
+      dict set delays $pin [expr {$bank_insertion + [pin_arrival $pin] - [pin_arrival $tap_pin]}]
+    } else {
+      dict set delays $pin [branch_delay $tap_pin $net]
+    }
+  }
+  return $delays
+}
+
+# A delay buffer adds about one step, with its wire. The counts are rounded
+# down and measured again, so no branch passes the slowest.
+proc insert_delay {pin count} {
+  global block delay_buffer inserted
+  set master [[ord::get_db] findMaster $delay_buffer]
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_delay_${inserted}
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    incr inserted
+  }
+  $iterm connect $net
+}
+
+set inserted 0
+set delays [measure_branches $branches]
+set first $delays
+set counts [dict map {pin delay} $delays { expr 0 }]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  set slowest [tcl::mathfunc::max {*}[dict values $delays]]
+  set added 0
+  dict for {pin delay} $delays {
+    set count [expr {int(($slowest - $delay) / $delay_step)}]
+    if {!$count} continue
+    dict incr counts $pin $count
+    if {[dict get $counts $pin] > $delay_buffer_limit} {
+      error "clock: $pin would need [dict get $counts $pin] delay buffers"
+    }
+    insert_delay $pin $count
+    incr added $count
+  }
+  puts "clock: round $round, $added delay buffers against [format %.1f $slowest] ps"
+  if {!$added} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set delays [measure_branches $branches]
+}
+
+set balance [open $out/reports/4_cts.balance w]
+puts $balance [format "%-52s %8s %8s %8s" branch "before" buffers "after"]
+dict for {pin delay} $first {
+  puts $balance [format "%-52s %8.1f %8d %8.1f" $pin $delay [dict get $counts $pin] [dict get $delays $pin]]
+}
+puts $balance [format "spread %.1f ps after %d delay buffers" \
+  [expr {[tcl::mathfunc::max {*}[dict values $delays]] - [tcl::mathfunc::min {*}[dict values $delays]]}] $inserted]
+close $balance
+
+# TIMING REPAIR
+estimate_parasitics -placement
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin
+global_connect
 detailed_placement
 check_legal
 check_supplies {VDD VSS}

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/reports.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/ncs_top/scan.tcl
 source $::env(FLOW_DIR)/ncs_top/checks.tcl
 source $::env(FLOW_DIR)/ncs_top/reports.tcl
 source $::env(FLOW_DIR)/ncs_top/setup.tcl
@@ -25,6 +27,7 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 check_top_constraints
+unset_case_analysis [get_ports scan_en]
 
 set_platform_rc
 # The long hops run on M4 to M7, whose resistance is about half the
@@ -39,6 +42,13 @@ set_dont_use $repair_dont_use
 remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+# SCAN CHAINS
+stitch_top_chains $scan_chains $scan_strip $partition $register_clock_port $scan_last_register
+check_top_constraints
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

@@ -58,6 +58,23 @@ set clock_cluster_diameter 50           ;# um
 set min_clock_layer M4
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_depth 9.0                     ;# um from the north edge, in the band's middle rows
+set local_buffer BUFx12f_ASAP7_75t_L
+set local_offset 3.0                    ;# um east of its tap
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 21.0                     ;# ps, one delay buffer and its wire at SS
+set balance_rounds 4
+set delay_buffer_limit 12               ;# in front of one branch
+set bank_insertion 190.0                ;# ps at SS, clk pin to the routed bank's mean register arrival (183.4) with the 5% late derate
+set hold_margin 10.0                    ;# ps
 
 # SCAN
+set scan_chains 8                       ;# one through each bank
+set scan_strip 5.4                      ;# um, height of one serpentine strip
+set scan_last_register reg_ack          ;# ends chain 0, next to the west edge's scan outputs
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ROUTING
+# Capacity taken off each layer in global routing
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.05 M7 0.05}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

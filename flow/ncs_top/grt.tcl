@@ -1,0 +1,69 @@
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/reports.tcl
+source $::env(FLOW_DIR)/ncs_top/checks.tcl
+source $::env(FLOW_DIR)/ncs_top/reports.tcl
+source $::env(FLOW_DIR)/ncs_top/setup.tcl
+set out $::env(BLOCK_BUILD)
+set views $::env(VIEW_DIR)
+set reports $out/reports
+set_thread_count $::env(THREADS)
+
+# DESIGN
+read_platform $vts {} $corners
+read_lef $views/$partition.lef
+foreach corner $corners {
+  read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
+}
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+# As in placement: scan_en free, its own paths out
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_platform_rc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $repair_dont_use
+
+# GLOBAL ROUTE
+# Over the banks only M6 and M7 are free, and the east-west buses need most
+# of M6 there, so the router keeps nearly all of its capacity. The band's
+# lower layers keep more in reserve for the cells' own pins.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_legal
+
+# REPAIR
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+check_legal
+check_supplies {VDD VSS}
+check_slvt_share $slvt_limit
+estimate_parasitics -global_routing
+write_db $out/5_1_grt.odb
+
+# REPORTS
+report_stage global_route $reports/5_1_grt.txt
+report_path_table $reports/5_1_grt.table 200
