@@ -8,12 +8,13 @@ import sys
 import threading
 import time
 
-FUNCTION = "lock,design,bench,mutants"
+FUNCTION = "lock,design,bench,mutants,coverage"
 
 GROUPS = [
     [
         ("top function", ["signoff", "run", "signoff/ncs_top.toml", "--only", FUNCTION,
                           "--out", "build/signoff/ci_top_function", "-j", "4"]),
+        ("four-state reset simulation", ["make", "reset-sim"]),
     ],
     [
         ("bank function", ["signoff", "run", "signoff/ncs_bank.toml", "--only", FUNCTION,
