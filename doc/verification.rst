@@ -537,11 +537,39 @@ of the store would expect.
 - ``valid`` is held high at every tile in the workload, so the figure
   measures the store and not a decoder's gaps.
 
+Scan shift and reset simulations
+--------------------------------
+
+Two short simulations of the project's own cover what the benches leave out.
+
+- ``make scan-sim`` writes each level's netlist from its final database and
+  simulates it in Verilator with cell models from the kit's Liberty, a model
+  of the clock gate and the project's SRAM models. With ``scan_en`` and
+  ``test_mode`` high and both clocks running, it shifts a pseudo-random
+  pattern into every chain and finds the pattern at ``scan_out``, taking
+  into account that every stage inverts. The chains' lengths must add up to
+  the number of scan flops in the netlist. A chain of the top runs through
+  its bank's four chains, so the top's run simulates all eight banks too.
+- ``make reset-sim`` runs the top's RTL four-state in Icarus. All inputs are
+  known, both resets are held for 200 ``clk`` cycles and released, one
+  register read and one tile read follow, and for 3,000 more cycles no
+  control output (``tileP_req_ready``, ``tileP_rsp_valid``,
+  ``tileK_edge_free``, ``edgeK_ready``, ``reg_ack``) may be unknown. Icarus
+  cannot compile some of the RTL's indexed packed arrays, so the RTL is first
+  elaborated by Yosys (read_slang) and that netlist is simulated. An ``if``
+  on an unknown condition then gives an unknown result, which is more
+  pessimistic than the RTL.
+
+Both were seen to fail on bad inputs: a cut scan input (one chain found
+short) and a left-out flop (the count is one short), and a control register
+without its reset (``edge0_ready`` unknown in every sample). The scan run is
+zero-delay and says nothing of shift-mode timing, which sign-off checks.
+
 Not checked
 -----------
 
-- ``scan_out``, which has no function in the functional mode, and the scan
-  chains.
+- ``scan_out`` in the benches, which has no function in the functional
+  mode. The chains are checked by the scan shift simulation above.
 - Exact ``CONFLICT_B`` counts under sustained traffic, and saturation.
 - The round-robin order of the bank arbiter and of the return arbiter beyond
   the latency bounds above, since the interface leaves grant order free. The

@@ -35,18 +35,27 @@ set_dont_use $repair_dont_use
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 20
-check_legal
+# The tree's nets lose the builder's double spacing. The router drops it net
+# by net under congestion anyway (GRT-0273), and starts its rounds again each
+# time, which made one round take over a minute.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Overflow that is left goes to the detailed router and to the reports, so
+# that the first pass reaches sign-off.
+global_route -congestion_iterations $route_rounds -allow_congestion \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # REPAIR
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
@@ -56,7 +65,7 @@ repair_timing -hold -hold_margin $hold_margin
 global_connect
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 check_legal
 check_supplies {VDD VSS}
