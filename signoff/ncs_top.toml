@@ -97,3 +97,19 @@ scheme = "other"
 from = ["reg_ack"]
 to = ["scan_out"]
 reason = "the register port's acknowledge register ends chain 0, and scan_out is read only while shifting, when the tester drives both clocks at one period"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest field that a write sets, ERROR with its 12 write-1-to-clear bits, ends at bit 11, and higher bits of a write are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["tile0_req_data[144]", "tile1_req_data[144]", "tile2_req_data[144]", "tile3_req_data[144]"]
+reason = "bit 144 of a request is reserved and sent as zero"
