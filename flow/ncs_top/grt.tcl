@@ -50,23 +50,10 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -congestion_iterations $route_rounds -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# REPAIR
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_design.rpt
-
-estimate_parasitics -global_routing
-if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
-repair_timing -hold -hold_margin $hold_margin
-global_connect
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
-
+# Timing was repaired on the tree's estimates. Here repair_design ran the
+# whole global route again for each repeater it tried (FastRouteCore::run
+# under updateDirtyRoutes) and had not finished its first net group after
+# 20 minutes, so what is left goes to the routed database's ECO.
 check_legal
 check_supplies {VDD VSS}
 check_slvt_share $slvt_limit

@@ -76,7 +76,7 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # ROUTING
 # Capacity taken off each layer in global routing
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.3 M6 0.0 M7 0.0}
-set route_rounds 15                     ;# rounds of rip-up in global routing
+set route_rounds 10                     ;# rounds of rip-up in global routing
 set route_iterations 20                 ;# of the detailed router
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
