@@ -19,97 +19,112 @@ doc/images/ncs_bank.png.*
 
 Figures come from the commit named in each row, and from the run named there
 (runs/runs.csv and the records under runs/). The SRAM timing rests on the
-kit's typical-only view of the fakeram macros, so every timing figure is an
-estimate until sign-off.
+kit's typical-only view of the fakeram macros, so every timing figure that
+includes an SRAM path is an estimate.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | uncontended read | at most 9 cycles | 8 cycles | bench `latency`, commit cd87eac |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
-| core clock, bank, placed | 943.4 ps at SS with OCV, within about 5% (-47 ps) | WNS +60.2 ps, TNS 0 | run bank-12 |
-| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | `signoff run signoff/ncs_bank.toml` on run bank-16, commit d6c35c3 |
-| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, commit d6c35c3 |
-| core clock, top, placed | within about 5% (-47 ps) | WNS -35.9 ps, TNS -52.2 ps over four endpoints, on the routed bank's views | run top-14 |
-| partition utilization | 54% | 53.9% at the floorplan, 56.9% routed | runs bank-12, bank-16; bank sign-off |
-| outline | strip about 6:1, channels at most 12 um | 877.8 x 142.3 um (6.17 to 1), channels 11.66 um | run top-14 |
-| partition layers | M1 to M5 | M1 to M5 | scripts/check_floorplan.py |
-| SLVT share | at most 28% of cells | bank 24.9% routed, top 0.3% placed | runs bank-16, top-14 |
-| static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, commit d6c35c3 |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none pending | `signoff run signoff/ncs_bank.toml`, run bank-16, again on commit 2308dbf |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
+| core clock, top, after the tree | 943.4 ps at SS with OCV; hold at FF | setup +0.8 ps, TNS 0, hold +10.0 ps (flow's estimate, on the routed bank's views) | run top-18 |
+| top clock tree | branches balanced to the banks' insertion delay | branch spread 20.9 ps at SS, banks' clock pins 316 to 334 ps against the registers' mean of 483 ps, the banks' own mean insertion 183 ps | run top-18 |
+| top sign-off | SIGNOFF PASS | not signed off, see Status | |
+| partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
+| outline | strip about 6:1, channels at most 12 um | 877.8 x 142.3 um (6.17 to 1), seven channels of 11.664 um (`make targets`) | run top-18 |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-18, bank-16 |
+| SLVT share | at most 28% of cells | bank 24.9%, top 0.5%, store 19.7% (`make targets`) | runs bank-16, top-18 |
+| static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off |
+| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS) | runs bank-16, top-18 |
+| control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
-| top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 26,446 placed (taps left out) | run top-14 |
-| mutants | 85% of 30 and 70% of 20 | top 28 of 30, 19 of 20 (three survivors in the arbiter's masks, listed below); bank 30 of 30, 20 of 20 | `signoff run --only mutants`, commit cd87eac |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit cd87eac |
+| top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 31,252 after the tree (taps left out, 3,731 hold buffers) | run top-18 |
+| mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit 212bcd4 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 212bcd4 |
 
 The runs are listed in runs/runs.csv with the commit that each started from;
 a `+` there means that flow files were changed after that commit, and they
 were committed in the commit that added the run's row.
 
 `QUEUE_DEPTH` is set to 6, the largest accepted depth, because even there the
-bank is below the planned cell count. The bank partition is signed off: a
-whole `signoff run signoff/ncs_bank.toml` on commit d6c35c3 (run bank-16,
-with the arbiter's protected-head rule) gave SIGNOFF PASS in both modes at
-every corner, with nothing pending. Its SRAM paths rest on
-the kit's typical-only view and are estimates. The top is placed and has a
-first clock tree, and is not signed off, so the store as a whole is not signed
-off.
+bank is below the planned cell count. The bank partition is signed off. The
+top is not, so the store as a whole is not signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit cd87eac: rtl/ and sim/ have not changed since.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Status
 
 Closed:
 
 - Specification (doc/interface.rst, doc/plan.rst), design review table
-  (doc/design_review.rst), reference model (model/ncs_model.py).
+  (doc/design_review.rst), reference model (model/ncs_model.py), the two
+  Murphi models (`make model`, doc/protocol_models.rst).
 - RTL of both levels at full size, the top-level testbench and the bank's own
-  bench, mutants and coverage passing at both levels.
-- Constraints by mode and level, port budgets for the bank, the flow library,
-  and both levels placed on their designed floorplans.
+  bench. Mutants and coverage pass at both levels; the `gaps` case of the
+  starve run caught the three top-level survivors of the arbiter's masks.
+- Constraints by mode and level, port budgets for the bank
+  (doc/bank_budgets.rst), pin orders for the tile-decoder and loop-filter
+  owners (doc/pin_order.rst).
 - The bank partition routed to GDS and signed off (SIGNOFF PASS, run bank-16).
-- The arbiter's protected-head rule (cd87eac), found needed by the pipeline
-  model, with the bank bench's two starvation cases.
-- The two Murphi models (`make model`, doc/protocol_models.rst).
+- The top: scan chains through the banks, a clock tree with gated branches
+  balanced to the banks' insertion delay (run top-18), bump feed points for
+  the M8 and M9 mesh (scripts/bumps.py).
+- The project's own checks, each seen to fail once on a bad input:
+  `make scan-sim`, `make reset-sim`, `make targets`, `make flat-timing`
+  (doc/flat_timing.rst), and `make handoff` and `make signoff`.
+- CI runs coverage, and the four-state reset simulation.
+- On the top's clock-tree database, `signoff run --only` crossings, equiv,
+  rtl, gatesim, size, structure, placement, macros and grid passed.
 
 Open:
 
-- Three mutants in the new arbiter masks survive at the top (survivors 23,
-  26 and 99; the bars pass). They change only which head goes while the
-  protected head waits, which the top's ports show only through latency
-  bounds. The bank's own bench catches them, but the top configuration does
-  not run it, and no better top-level test is landed yet.
-- The top level: clock tree (a first trunk-and-tap tree exists, run top-14,
-  with setup and hold still failing after it), routing on M1 to M7, the M8
-  and M9 mesh fed at bump sites, GDS and a whole `signoff run`.
-- Flat timing across both levels with extracted parasitics, the scan shift
-  simulation through every chain, the four-state reset simulation, and the
-  scripts for the targets that `signoff` does not measure at the top
-  (channel widths, SLVT share, pin sides, skew across the levels).
-- Hand-off views and pin orders for the tile-decoder and loop-filter owners,
-  and `make signoff`.
+- The top's routing. Global routing of the strip leaves overflow on M6 over
+  the banks' upper third (run top-19), where the router models about 5 of the
+  9 M6 tracks of each cell of its grid. The route runs with overflow allowed
+  into the detailed router.
+- The top's GDS, the whole `signoff run signoff/ncs_top.toml`, flat timing on
+  the routed top, and the hand-off views of the top.
 - The locked planned sizes (40,000 cells for the bank, 32,000 for the top)
   are twice the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
-- RTL freeze is not declared yet.
+- The bank's output budgets give their early (`-min`) figure as a positive
+  output delay, where the derivation in scripts/budgets.py implies a negative
+  one, so the bank's own hold check on its outputs is looser than its budget
+  derivation by about 20 to 25 ps. Flat timing checks the outputs' hold
+  directly.
 
 ## Use
 
 The test command is `make check`, which CI runs through `.ci/run`. It runs,
-side by side: `signoff run --only lock,design,bench,mutants` at both levels,
-the bank's flow through placement, `signoff run --early` on the placed bank
-and on the top's synthesized netlist, and scripts/check_floorplan.py on the
-placed bank.
+side by side: `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the four-state reset simulation, the bank's flow through placement,
+`signoff run --early` on the placed bank and on the top's synthesized
+netlist, and scripts/check_floorplan.py on the placed bank.
 
 | command | what it does |
 |---|---|
 | `make check` | the landing checks, about ten minutes |
 | `make bench` | the benches at both levels through `signoff` |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
-| `make bank-synth bank-floorplan bank-place bank-cts` | the bank's flow, stage by stage, into build/ncs_bank |
-| `make top-synth top-floorplan top-place` | the top's flow into build/ncs_top |
+| `make bank-gds THREADS=8` | the bank's flow to GDS, stage by stage, into build/ncs_bank |
+| `make bank-views` | the bank's LEF and one Liberty per corner, each in its own session |
+| `make top-gds` | the top's flow to GDS into build/ncs_top (its stages pin their own thread counts) |
+| `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
+| `make flat-timing` | both levels flat in sta at SS and FF, with every bank copy's parasitics and budgets |
+| `make targets`, `make pin-order` | the targets that `signoff` does not measure; the pin order and budget documents |
+| `make handoff THREADS=8` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make signoff THREADS=8` | rebuilds every level and runs both sign-offs and the checks above |
 | `make workload-depth4` | the sustained workload on a copy of the RTL at queue depth 4 |
 
 Each flow stage is redone only when the content of its inputs changes.
-`THREADS` (default 4) pins the thread count, so runs repeat exactly. Make
-`build/` a link to a folder outside the checkout if you want the results kept
-apart.
+`THREADS` pins the thread count of the bank's stages, so runs repeat exactly;
+the bank's figures come from `THREADS=8`. Make `build/` a link to a folder
+outside the checkout if you want the results kept apart.
 
 ## Tools
 
@@ -119,7 +134,8 @@ The project needs these installed tools, and uses them where they lie:
   SIGNOFF PASS counts as signed off.
 - OpenROAD and OpenSTA, Yosys (with read_slang), Verilator, KLayout, and the
   ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-- rumur for `make model`, and Python 3 with its standard library.
+- Icarus Verilog for `make reset-sim`, rumur for `make model`, and Python 3
+  with its standard library.
 
 ## Layout of the repository
 
@@ -131,8 +147,8 @@ The project needs these installed tools, and uses them where they lie:
 | model/ | the Python reference model, the case generator and the Murphi models |
 | tests/cases/ | generated stimulus and expected words |
 | constraints/ | SDC by level and mode, and the generated bank budgets |
-| flow/ | the Tcl flow library and the per-block setup, synthesis, floorplan, placement and clock scripts |
+| flow/ | the Tcl flow library, the per-block setup, synthesis, floorplan, placement, clock, route and GDS scripts, and the make files |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| scripts/ | budgets, floorplan checks, CI |
+| scripts/ | budgets, bump sites, flat timing, scan and reset simulations, target checks, pin orders, release, CI |
 | doc/ | specification, design review, verification |
 | runs/ | the run table and the records of runs that decided something |
