@@ -33,3 +33,6 @@ bank-16,cd87eac,final,58.9,11.3,0.0,8.5,0,0,2918.6,14351,ncs_bank/bank-15.rst
 top-16,c3fbd7a+,place,-4.3,-4.3,-8.5,3.4,,,4331.1,35901,ncs_top/top-16.rst
 top-17,c3fbd7a+,cts,-4.3,-17.2,-76.8,9.9,,,4883.5,41267,ncs_top/top-16.rst
 top-18,c3fbd7a+,cts,-4.3,0.8,0.0,10.0,,,4848.7,40786,ncs_top/top-16.rst
+top-19,999710a,grt,-4.3,-2201.3,-2182107.5,-302.3,44185,,4848.7,40786,ncs_top/top-19.rst
+top-20,999710a,route,-4.3,,,,44185,61156,4848.7,40786,ncs_top/top-19.rst
+top-21,999710a+,grt,-4.3,-1710.3,-1054685.8,-153.7,3280,,4848.7,40786,ncs_top/top-19.rst

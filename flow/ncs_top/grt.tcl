@@ -45,10 +45,29 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The router takes about 60% of M6 off every cell of its grid over a
+# BLOCK, whatever the block's obstructions and pins (2.0 against 3.4 million
+# M6 resources), and its rounds then crowd the buses into the banks' upper
+# third. The banks are routed as CORE cells, whose obstructions on M1 to M5
+# it still honours, and are blocks again before the database is written.
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && $master ni $partitions} {
+    lappend partitions $master
+  }
+}
+foreach master $partitions {
+  $master setType CORE
+}
+
 # Overflow that is left goes to the detailed router and to the reports, so
 # that the first pass reaches sign-off.
 global_route -congestion_iterations $route_rounds -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
+foreach master $partitions {
+  $master setType BLOCK
+}
 
 # Timing was repaired on the tree's estimates. Here repair_design ran the
 # whole global route again for each repeater it tried (FastRouteCore::run

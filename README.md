@@ -30,7 +30,7 @@ includes an SRAM path is an estimate.
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
 | core clock, top, after the tree | 943.4 ps at SS with OCV; hold at FF | setup +0.8 ps, TNS 0, hold +10.0 ps (flow's estimate, on the routed bank's views) | run top-18 |
 | top clock tree | branches balanced to the banks' insertion delay | branch spread 20.9 ps at SS, banks' clock pins 316 to 334 ps against the registers' mean of 483 ps, the banks' own mean insertion 183 ps | run top-18 |
-| top sign-off | SIGNOFF PASS | not signed off, see Status | |
+| top sign-off | SIGNOFF PASS | not signed off: the top reached global routing, with setup -1710.3 ps on the global routes | runs top-19 to top-21 |
 | partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 142.3 um (6.17 to 1), seven channels of 11.664 um (`make targets`) | run top-18 |
 | pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-18, bank-16 |
@@ -83,12 +83,22 @@ Closed:
 
 Open:
 
-- The top's routing. Global routing of the strip leaves overflow on M6 over
-  the banks' upper third (run top-19), where the router models about 5 of the
-  9 M6 tracks of each cell of its grid. The route runs with overflow allowed
-  into the detailed router.
-- The top's GDS, the whole `signoff run signoff/ncs_top.toml`, flat timing on
-  the routed top, and the hand-off views of the top.
+- The top's routing. The top reached global routing (runs top-19 to
+  top-21). The router takes about 60% of M6 over a BLOCK instance whatever
+  its geometry, and the buses crowded into the banks' upper third (44,185
+  overflow). Routed with the banks typed CORE it left 3,280. Timing on the
+  global routes is far off (setup -1710.3 ps, hold -153.7 ps), because the
+  long hops and the clock trunk were buffered on the placement's wire
+  estimate, and repair on the congested routes took too long. Repair on the
+  global routes, a trunk on M6 and M7, the detailed route, the final stage,
+  GDS and the whole `signoff run signoff/ncs_top.toml` come next. A detailed
+  route of top-19 was stopped in its second iteration with 61,156 markers
+  (run top-20).
+- So the top has no GDS and no whole sign-off run yet, flat timing has not
+  run on a routed top, and the top's hand-off views are not built. The
+  bank's half of `make handoff` was built. The project's own scripts ran on
+  the top's clock-tree database (run top-18): `make scan-sim` and `make
+  targets` pass there.
 - The locked planned sizes (40,000 cells for the bank, 32,000 for the top)
   are twice the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
