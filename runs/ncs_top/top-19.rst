@@ -127,12 +127,18 @@ wire. Setup on the routes was still -1710.3 ps (TNS -1054.7 ns), hold
 -153.7 ps, because the long hops were buffered on the placement's estimate
 and never again.
 
+A further probe ran repair_design on top-21's routes. It stopped in the same
+place as top-19's repair: each repeater that it tried made the router route
+again (Graph2D::updateCongestionHistory under updateDirtyRoutes), and after
+eight minutes it had not finished its first group of nets. With overflow
+left, every incremental route runs the rip-up rounds again, so repair on the
+global routes needs a route with no overflow first.
+
 The global route stage now types the banks CORE for the route and BLOCK
 again before the database is written. What is left for the next pass:
 
-- repair on the global routes (repair_design and repair_timing with
-  incremental routing), which should now be affordable with little overflow,
-  and which top-19 could not afford,
+- a global route with no overflow, and then repair on its routes
+  (repair_design and repair_timing with incremental routing),
 - the clock trunk on M6 and M7 with a non-default rule, and repeaters on its
   longest branches,
 - the detailed route, final stage, GDS and a whole sign-off run.

@@ -89,8 +89,9 @@ Open:
   overflow). Routed with the banks typed CORE it left 3,280. Timing on the
   global routes is far off (setup -1710.3 ps, hold -153.7 ps), because the
   long hops and the clock trunk were buffered on the placement's wire
-  estimate, and repair on the congested routes took too long. Repair on the
-  global routes, a trunk on M6 and M7, the detailed route, the final stage,
+  estimate, and repair on routes with overflow left reruns the router for
+  every repeater. A route with no overflow and repair on it, a trunk on M6
+  and M7, the detailed route, the final stage,
   GDS and the whole `signoff run signoff/ncs_top.toml` come next. A detailed
   route of top-19 was stopped in its second iteration with 61,156 markers
   (run top-20).
