@@ -14,6 +14,11 @@ set_case_analysis 0 [get_ports test_mode]
 ncs_derates {}
 ncs_port_environment
 
+# The bank's timing view checks its inputs with fixed setup and hold times and
+# gives its pins no slew limit, so a bus net into four banks could keep a
+# 2.4 ns slew unrepaired (top-29). Every pin gets the cells' own 320 ps limit.
+set_max_transition 320.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set register_side [at_mean_arrival reg_clk]

@@ -87,9 +87,10 @@ top-grt: top-clock
 
 top-grt-repair: top-grt
 	@$(flow_stage) $(top_dir) 5_2_grt_repair $(top_dir)/5_2_grt_repair.odb "$(top_settings)" \
-	  $(top_dir)/5_1_grt.odb $(bank_views) flow/ncs_top/grt_repair.tcl flow/ncs_top/grt_hold.tcl \
+	  $(top_dir)/5_1_grt.odb $(bank_views) flow/ncs_top/grt_repair.tcl flow/ncs_top/grt_setup.tcl flow/ncs_top/grt_hold.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
-	  env $(top_env) sh -c "$(top_openroad) flow/ncs_top/grt_repair.tcl && $(top_openroad) flow/ncs_top/grt_hold.tcl"
+	  env $(top_env) sh -c "$(top_openroad) flow/ncs_top/grt_repair.tcl && $(top_openroad) flow/ncs_top/grt_setup.tcl && \
+	    $(top_openroad) flow/ncs_top/grt_hold.tcl"
 
 top-route: top-grt-repair
 	@$(flow_stage) $(top_dir) 5_route $(top_dir)/5_route.odb \

@@ -281,25 +281,30 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 1.0
 
-# M8 pairs stand 20 um apart and at least 10 um clear of the banks' north
-# edge. Their stacked vias there stood among the banks' signal pins, where
-# most of the router's markers of top-26 lay (y 120 to 127 um).
+# M8 pairs stand 20 um apart over the banks, the last one 14 um short of
+# their north edge. The stacked vias of a pair at that edge stood among the
+# banks' signal pins, where most of top-26's router markers lay (y 120 to
+# 127 um). Six pairs reach y 113 um.
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 7.92
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 7.92 \
+  -number_of_straps 6 -starts_with GROUND
 
 # The south margin's M5 straps end under the banks. They reach the lowest VSS
 # strap, and get a VDD strap of their own.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0 \
   -number_of_straps 1 -starts_with POWER
 
-# The band draws about three times the strip's mean power density. With one
-# M8 pair at its north edge, its M5 straps carried the current 18 um and the
-# drop reached 11.4% at the band's south rows (top-26). Two narrower pairs
-# above the band's own main pair keep every row within about 4 um of a strap.
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.0 -pitch 6.0 \
-  -offset [expr {$band_y + 8.43 - $core_y}] -number_of_straps 2 -starts_with GROUND
+# The band has one pair, in its top rows over the tile ports. Every stack
+# from M8 to M5 blocks about 25 M6 tracks, and with two more pairs in the
+# band's middle rows, where the buses run, the router's first pass left four
+# times the markers (top-29). The band's M5 straps are 0.216 um wide instead of 0.12,
+# since they carry its current down to the return stations (drop 11.4% at
+# the band's south rows with 0.12 um straps, top-26).
+set band_pair_y [expr {$die_height - $core_inset_y - 4.9}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 \
+  -offset [expr {$band_pair_y - $core_y}] -number_of_straps 1 -starts_with GROUND
 
 # M9 every 20 um halves the M8 runs between straps. Bump sites stay 40 um
 # apart, over every other pair.

@@ -15,7 +15,7 @@ read_lef $views/$partition.lef
 foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
-read_db $out/5_2_design.odb
+read_db $out/5_2_setup.odb
 set ::clock_tree_built 1
 read_constraints $sdc_files
 # As in placement: scan_en free, its own paths out
@@ -31,7 +31,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_dont_use $repair_dont_use
 
-# The routes come back from the guides that the repair session wrote.
+# The routes come back from the guides that the setup session wrote.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 
@@ -47,6 +47,8 @@ global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
+# The router's own report of the overflow that is left
+grt::set_verbose 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_2_congestion.rpt
 
 check_legal

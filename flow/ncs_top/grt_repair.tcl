@@ -52,13 +52,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 
-# SETUP
-# Setup repair here reached -321.7 ps from -1281.2 ps on top-28's routes in
-# 902 s, but on top-29's it had not printed a line after 30 minutes in any
-# of three forms: each move routes its nets again and recounts the overflow
-# of the whole strip. It is left out until it can be bounded.
-
-# Hold repair runs in a session of its own (grt_hold.tcl). After this
-# session's incremental route, each hold buffer took minutes to route
-# (top-29); in a fresh session 548 took 220 s (top-27).
+# Setup and hold repair run in sessions of their own (grt_setup.tcl,
+# grt_hold.tcl). After this session's incremental route, each of their moves
+# took minutes to route (top-29).
 write_db $out/5_2_design.odb
