@@ -440,6 +440,13 @@ the launching register, the receiving gate, 30 ps of uncertainty and 5% OCV.
 The return arbiter at the centre of the band is at most about 420 um from a
 bank.
 
+The bank's timing view checks its inputs with fixed setup and hold times and
+gives its pins no slew limit. Without a limit of its own, repair at the top
+left a request net into four banks with one BUFx12f at its source and a
+2.4 ns slew at the far bank (run top-29). The top's constraints therefore put
+the cells' 320 ps limit on every pin, so that repair spaces repeaters along
+each bus.
+
 Clocking
 --------
 
@@ -483,14 +490,15 @@ The static IR drop limit of 3% is split 1% in a bank and 2% at the top,
 because the drops add. A bank's grid runs on M1, M2 and M5 with M5 pins. The
 top's mesh runs on M8 (1.6 um straps, a pair every 20 um) and M9 (1.6 um
 straps, a pair every 20 um), with stacked vias to the band's M5 straps and to
-the banks' M5. No M8 strap lies over the banks within 14 um of their north
-edge, where the banks' signal pins are reached from above. The band's own
-main pair lies just above that edge, and the first detailed routing with
-it (run top-29) left four times as many markers, so this arrangement is
-still open. The band draws about three
-times the strip's mean power density, so it has two more M8 pairs of 1.0 um
-straps, and every row of the band is within about 4 um of a strap of each
-rail. The stacked vias use a cut pitch of 0.08 um, which the V6 spacing rule
+the banks' M5. Over the banks six M8 pairs end 14 um short of their north
+edge, where the banks' signal pins are reached from above. Each M5-to-M8
+stack blocks about 25 M6 tracks, so the band, where the buses run on M4 and
+M6, has a single M8 pair in its top rows over the tile ports. With two more
+pairs in its middle rows the first detailed-route pass left four times as
+many markers (run top-29). The band draws about three times the strip's mean
+power density, and its M5 straps carry that current down from the pair, so
+they are 0.216 um wide against 0.12 um in top-26, whose band reached an 11.4%
+drop at its south rows. The stacked vias use a cut pitch of 0.08 um, which the V6 spacing rule
 needs. The mesh is fed at bump sites in four rows over the strip, one site
 over every other pair of M9 straps in each row (40 um apart), alternating
 between the rails from site to site and from row to row, so that a rail's
