@@ -288,7 +288,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -off
 # banks' signal pins, where most of top-26's router markers lay (y 120 to
 # 127 um). Six pairs reach y 113 um.
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 7.92 \
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 2.4 -pitch 20.0 -offset 7.52 \
   -number_of_straps 6 -starts_with GROUND
 
 # The south margin's M5 straps end under the banks. They reach the lowest VSS
