@@ -488,12 +488,16 @@ Power
 
 The static IR drop limit of 3% is split 1% in a bank and 2% at the top,
 because the drops add. A bank's grid runs on M1, M2 and M5 with M5 pins. The
-top's mesh runs on M8 (1.6 um straps, a pair every 20 um) and M9 (1.6 um
-straps, a pair every 20 um), with stacked vias to the band's M5 straps and to
-the banks' M5. Over the banks six M8 pairs end 14 um short of their north
-edge, where the banks' signal pins are reached from above. Each M5-to-M8
-stack blocks about 25 M6 tracks, so the band, where the buses run on M4 and
-M6, has a single M8 pair in its top rows over the tile ports. With two more
+top's mesh runs on M8 (a pair every 20 um) and M9 (1.6 um straps, a pair
+every 20 um), with stacked vias to the band's M5 straps and to the banks' M5.
+Each M5-to-M8 stack blocks the M6 tracks under its strap, and over a bank
+there is one at every bank M5 strap, 5.4 um apart. The M8 straps over the
+banks are therefore 0.8 um wide: against 1.6 um straps the global route had
+206 M6 overflows instead of 562 after the repair stage (runs top-31 and
+top-30). Over the banks six M8 pairs end 14 um short of their north edge,
+where the banks' signal pins are reached from above. The band, where the
+buses run on M4 and M6, has a single pair of 1.6 um straps in its top rows
+over the tile ports. With two more
 pairs in its middle rows the first detailed-route pass left four times as
 many markers (run top-29). The band draws about three times the strip's mean
 power density, and its M5 straps carry that current down from the pair, so
