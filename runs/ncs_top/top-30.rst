@@ -107,3 +107,8 @@ the repairs of stage 5_2 were made for the incremental routes, and on the new
 routes setup falls back from -340.5 ps to -652.6 ps and hold from -6.1 ps to
 -45.3 ps. Keeping the 10% of nets with the least slack in place did not hold
 their routes.
+
+The detailed route on 5_3's guides was stopped at 80% of its first pass
+(21,151 markers), because top-31, with thinner M8 straps over the banks,
+had done better through the same stages (runs/ncs_top/top-31.rst) and took
+its threads. top-30 ends there.

@@ -48,3 +48,18 @@ margin and the channels, so that the buses would not detour through them,
 went the wrong way: the region adjustments left M3 and M5 with about 90
 million resources in the router's report (against 1.2 and 0.9 million) and
 1,227 overflows. It was not taken further.
+
+Detailed route
+--------------
+
+The router read stage 5_3's guides (the whole design routed again after the
+repair stage). Iteration 0 took 26 minutes and ended as top-26's did, far
+below top-29's, which routed the repair stage's incremental guides:
+
+.. code-block:: text
+
+   after iteration 0     top-26     top-29     top-31
+   markers (100%)        22,830     92,749     24,335
+   shorts on M2               -     13,223      1,195
+   shorts on M4               -     14,253      1,173
+   shorts on M6               -      6,999      2,169

@@ -28,7 +28,7 @@ includes an SRAM path is an estimate.
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
 | bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none pending | `signoff run signoff/ncs_bank.toml`, run bank-16, again on commit 2308dbf |
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -1086.7 ps, TNS -701.4 ns, hold -270.3 ps (flow, extracted); flat timing of both levels: setup -1364.8 ps at SS, hold -227.2 ps at FF (functional mode), 3,619 bank port bits over their budgets. Not met. | runs top-26, `make flat-timing` on top-26 |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -1086.7 ps, TNS -701.4 ns, hold -270.3 ps (flow, extracted); flat timing of both levels: setup -1364.8 ps at SS, hold -227.2 ps at FF (functional mode), 3,619 bank port bits over their budgets. Not met. On the global routes of the flow as committed: setup -430.0 ps, hold -14.7 ps (flow's estimate, not extracted). | runs top-26, `make flat-timing` on top-26; top-31 (commit 1a49cfd) through stage 5_3 |
 | top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.9 ps (run top-18), 20.7 ps (run top-25). Routed: the banks' clock pins 539 to 757 ps at SS, the top's registers 717 to 1072 ps (flat timing). Not met after routing. | runs top-25, top-26 |
 | top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on the first whole run (top-26), 21 checks passed (among them crossings, equiv, rtl, gatesim, mutants, power at 208.3 mW, grid, macros, sdc, exceptions, levels); slack, electrical, clocks, constrained, ir (11.4% drop), lvs (46 shorts), routing, drc (V6 spacing in the supply grid's via stacks and the router's markers) and record fail, each in signoff/pending with its figure | run top-26 |
 | partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
@@ -62,10 +62,12 @@ named in its commit.
 Figures of the routed top come from run top-26: its global route was made by
 the flow of commit 3bff57d, its detailed route, final stage and GDS by the
 flow of commit 418c84d (records in runs/ncs_top/top-22.rst and top-26.rst).
-Run top-29 took the flow of commit dc0169a (new trunk, supply grid and
-global-route settings) through global routing, the repair stage of commit
-aff0892 on its routes and the first iteration of detailed routing; its
-figures are in runs/ncs_top/top-29.rst and are not those of a routed top.
+The flow as committed now (commit 1a49cfd and later) adds the 320 ps slew
+limit on every pin, a repair stage on the global routes in three sessions
+(repair_design, setup, hold), a second global route of the repaired design,
+and a new supply grid. Run top-31 is that flow; its figures through the
+global route and the first pass of the detailed router are in
+runs/ncs_top/top-30.rst and top-31.rst.
 
 Closed:
 
@@ -95,38 +97,29 @@ Closed:
 
 Open:
 
-- Top timing. The routed top misses setup by 1,086.7 ps and hold by
-  270.3 ps (flow's figures on the extracted routes, top-26), and flat timing
-  of both levels by 1,364.8 ps and 227.2 ps. The request and collection buses
-  were buffered for the placement's straight wires, and on the routes single
-  repeaters drive up to 371 um to several banks. With the trunk repeaters,
-  the new grid and the router favouring the least-slack nets, top-29's global
-  route misses setup by 898.5 ps and hold by 147.9 ps (top-25: 1224.9 and
-  248.0). The flow now has a repair stage on the global routes (5_2), with
-  repair_design and, in a session of its own, hold repair: after it, setup
-  is -794.0 ps and hold +5.3 ps on top-29's routes. Setup repair there,
-  which reached -321.7 ps on top-28, did not finish within 30 minutes on
-  top-29's routes in any of three forms and is left out for now
-  (runs/ncs_top/top-29.rst). A bounded setup repair, and better repeaters
-  at placement, are the next steps.
-- Top clock. After the tree of top-29 the banks' clock pins arrive at 317 to
-  338 ps and the registers' mean at 488 ps (SS), setup -3.7 ps, hold
-  +10.0 ps. On top-26's routes the banks' pins arrived between 539 and
-  757 ps. Trunk branches over 100 um now have a repeater half way; how the
-  tree holds up after routing is not yet measured.
-- Top routing and supply grid, as judged on top-26: 1,495 router markers
-  left after five iterations, 1,319 of them at y 120 to 127 um among the
-  banks' signal pins, where an M8 pair's via stacks stood; 28,986 V6 spacing
-  markers in those stacks; IR drop 11.4% at the band's south rows, fed
-  through 18 um of M5 from one M8 pair. The grid of commit dc0169a moves the
-  M8 pairs 14 um clear of the banks' edge, adds two pairs in the band,
-  doubles the M9 straps and sets the stacks' cut pitch (V6 spacing 48 nm).
-  On top-29 the router's first iteration ended with 92,749 markers, four
-  times top-26's: the band's main M8 pair now stands just above the banks'
-  edge, and the band holds 4,120 more repair and hold buffers. The run was
-  stopped in its second iteration, so the new grid's IR drop and V6 spacing
-  are not yet judged. The next grid keeps M8 out of the rows on both sides
-  of the banks' edge and widens the band's M5 straps instead.
+- Top timing. The routed top of top-26 misses setup by 1,086.7 ps and hold
+  by 270.3 ps (flow's figures on the extracted routes), and flat timing of
+  both levels by 1,364.8 ps and 227.2 ps. On top-31's global routes, after
+  the repair stage and the second global route, setup is -430.0 ps and hold
+  -14.7 ps (top-29: -794.0 ps). The worst paths are still the request buses
+  to the far banks: the router sends some of them through the south margin
+  and the channels, and repair places repeaters there. The second global
+  route, which the detailed router needs, undoes part of the repair
+  (-336.0 ps before it). Next: sizing-only setup repair and a small hold
+  repair after the second global route, and routes for the buses that stay
+  over the banks.
+- Top clock. After the tree the banks' clock pins arrive at 317 to 338 ps
+  and the registers' mean at 488 ps (SS, top-29). On top-29's global routes
+  the banks' pins arrived at 433 to 508 ps and the top's registers at about
+  640 to 730 ps, so the spread between banks is about 75 ps. How the tree holds
+  up after detailed routing is not yet measured on the new flow.
+- Top routing and supply grid. The marker counts of top-29's first router
+  pass (92,749, four times top-26's) came from the repair stage's
+  incremental routes, not from the grid: with the whole design routed again
+  (stage 5_3), top-31's first pass ended with 24,335 markers. The band has
+  one M8 pair again and 0.216 um M5 straps, and the M8 straps over the banks
+  are 0.8 um wide (M6 overflow 206 against 562). The new grid's IR drop,
+  V6 spacing and the router's final markers are not yet judged by sign-off.
 - Top sign-off: SIGNOFF FAIL on the first whole run; signoff/pending lists
   each failing check with its figure.
 - The locked planned sizes (40,000 cells for the bank, 32,000 for the top)
