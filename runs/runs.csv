@@ -44,4 +44,5 @@ top-26,418c84d,final,5.9,-1086.7,-701398.5,-270.3,1076,1495,4784.5,40719,ncs_top
 top-27,418c84d+,grt (repair on the routes),5.9,-396.9,-208613.2,-113.1,,,,,ncs_top/top-26.rst
 top-28,418c84d+,grt (repair on the routes; hold repair stopped),5.9,-321.7,,-112.5,,,,,ncs_top/top-26.rst
 top-29,aff0892,route (stopped in iteration 1),5.9,-794.0,-294595.1,5.3,1097,92749,5380.0,44807,ncs_top/top-29.rst
-top-30,b37e590+,route (stopped in iteration 0 twice),25.6,-652.6,-207640.5,-45.3,1029,,6026.1,,ncs_top/top-30.rst
+top-30,b37e590+,route (stopped in iteration 0 twice),25.8,-652.6,-207640.5,-45.3,1029,,6026.1,,ncs_top/top-30.rst
+top-31,1a49cfd,final (gds),25.8,-557.8,-266690.4,-12.7,691,323,6127.7,49346,ncs_top/top-31.rst

@@ -39,7 +39,7 @@ Through the global route
 
 .. code-block:: text
 
-   3_place   repair_design: 98 slew violations, 168 buffers; setup +25.6 ps (estimate)
+   3_place   repair_design: 98 slew violations, 168 buffers; setup +25.8 ps (estimate)
    4_cts     setup wns 0.6 ps, hold wns 10.0 ps
    5_1_grt   overflow 1,169 (M6 811), 1,516 s
              func setup wns -726.0 ps, hold wns -95.6 ps

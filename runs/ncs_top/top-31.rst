@@ -63,3 +63,76 @@ below top-29's, which routed the repair stage's incremental guides:
    shorts on M2               -     13,223      1,195
    shorts on M4               -     14,253      1,173
    shorts on M6               -      6,999      2,169
+
+The seven iterations after the first took the markers down to 323 (top-26:
+1,495 after five). The whole detailed route took 5,658 s.
+
+.. code-block:: text
+
+   markers after each iteration   30,703  5,137  4,368  1,022  515  361  345  323
+
+   left at the end     M2   M3   V3   M4   M5   M6   V6   M7
+   shorts               5    0    0    3    3   29    6   87
+   cut spacing          0    0    1    0    0    0   49    0
+   end of line, spacing and keep-out: 151, mostly on M6 and M7
+
+Final stage and GDS
+-------------------
+
+.. code-block:: text
+
+   6_final   func setup wns -557.8 ps, tns -266.7 ns (extracted, SS)
+             func hold  wns  -12.7 ps, tns   -0.1 ns (FF)
+             cell area 6,127.7 um2, 49,346 instances besides the banks
+   6_gds     33 s
+
+Against top-26 (the last routed top): setup -1,086.7 ps, hold -270.3 ps,
+1,495 markers. Setup came out 128 ps worse than on the stage 5_3 routes
+(-430.0 ps): the global router's estimate of the bus routes is still short
+of the detailed routes.
+
+Flat timing of both levels
+--------------------------
+
+``make flat-timing`` on top-31's final database and extraction and the
+bank's (bank-16):
+
+.. code-block:: text
+
+   mode   corner check      worst      total endpoints      top-26 worst
+   func   FF     setup     -168.9     -11528.6       317        -1024.0
+   func   FF     hold       -13.0       -109.1        45         -227.2
+   func   SS     setup     -590.2   -1337033.5      8517        -1364.8
+   func   SS     hold        15.6          0.0         0         -193.5
+   shift  FF     setup     -191.0      -1199.0        11              -
+   shift  FF     hold      -109.6       -120.0         3         -294.4
+   shift  SS     setup     -580.6      -6650.0        17         -949.2
+   shift  SS     hold       -54.5        -54.5         1              -
+   3,693 bank port bits over their budgets (top-26: 3,619; a dash: no row in top-26's table)
+   FLAT TIMING FAIL
+
+The clock now holds up after routing. At SS the banks' clock pins arrive
+between 408 and 430 ps for banks 0 to 5 (top-26: 539 to 757 ps), and each
+bank's registers' mean lies within 24 ps of the top's own registers' mean
+(615.5 ps); the top's registers spread over 124 ps. Most budget misses are
+the request inputs' late arrivals (up to 1,190 ps against a 578 ps budget),
+the buses that also miss setup.
+
+``make targets`` passed 13 of 13 (SLVT 6.9% of the top's cells, 20.3% of the
+store's), and ``make scan-sim`` passed on the routed top (8 chains).
+
+Probe: repair after the second global route
+-------------------------------------------
+
+On top-31's stage 5_3 database, outside the flow: setup repair with sizing,
+threshold swaps and pin swaps only, so that no net is added and the guides
+stay valid, then hold repair.
+
+.. code-block:: text
+
+   setup repair, no buffers   6,774 cells resized (3,567 to SLVT), 279 s   setup -430.0 -> -255.9 ps
+   hold repair                357 buffers, 115 s                          hold  -14.7 ->   +5.1 ps
+   after the incremental route of the hold buffers                        setup -302.4 ps
+
+The hold buffers cost 46 ps of setup, on paths where both bind. This is the
+next stage of the flow to try, judged again on the router's first pass.

@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Routed top level](doc/images/ncs_top.png)
 
-*The routed top level's GDS (run top-26): the eight bank partitions in one
+*The routed top level's GDS (run top-31): the eight bank partitions in one
 row under the north band, with the buses on M6 and M7 over them. The placed
 top with its units in colour is doc/images/ncs_top_place.png (run top-14),
 and the routed bank is doc/images/ncs_bank.png.*
@@ -28,18 +28,18 @@ includes an SRAM path is an estimate.
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
 | bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none pending | `signoff run signoff/ncs_bank.toml`, run bank-16, again on commit 2308dbf |
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -1086.7 ps, TNS -701.4 ns, hold -270.3 ps (flow, extracted); flat timing of both levels: setup -1364.8 ps at SS, hold -227.2 ps at FF (functional mode), 3,619 bank port bits over their budgets. Not met. On the global routes of the flow as committed: setup -430.0 ps, hold -14.7 ps (flow's estimate, not extracted). | runs top-26, `make flat-timing` on top-26; top-31 (commit 1a49cfd) through stage 5_3 |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -557.8 ps, TNS -266.7 ns, hold -12.7 ps (flow, extracted). Not met. The previous routed top (top-26): setup -1086.7 ps, hold -270.3 ps; flat timing of both levels on it: setup -1364.8 ps at SS, hold -227.2 ps at FF, 3,619 bank port bits over their budgets. | run top-31 (commit 1a49cfd); `make flat-timing` on top-26 |
 | top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.9 ps (run top-18), 20.7 ps (run top-25). Routed: the banks' clock pins 539 to 757 ps at SS, the top's registers 717 to 1072 ps (flat timing). Not met after routing. | runs top-25, top-26 |
 | top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on the first whole run (top-26), 21 checks passed (among them crossings, equiv, rtl, gatesim, mutants, power at 208.3 mW, grid, macros, sdc, exceptions, levels); slack, electrical, clocks, constrained, ir (11.4% drop), lvs (46 shorts), routing, drc (V6 spacing in the supply grid's via stacks and the router's markers) and record fail, each in signoff/pending with its figure | run top-26 |
 | partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-25, top-26 |
-| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-26, bank-16 |
-| SLVT share | at most 28% of cells | bank 24.9%, top 0.3%, store 19.7% (`make targets`) | runs bank-16, top-26 |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-31, bank-16 |
+| SLVT share | at most 28% of cells | bank 24.9%, top 6.9%, store 20.3% (`make targets`) | runs bank-16, top-31 |
 | static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off |
 | scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS) | runs bank-16, top-26 |
 | control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
-| top cells | about 16,000 of its own (estimate) | 19,740 synthesized, 30,717 routed (taps left out) | run top-26 |
+| top cells | about 16,000 of its own (estimate) | 19,740 synthesized; 30,717 routed in top-26 (taps left out), 39,344 in top-31 as the flow counts them, with the repair stage's buffers (2,337 of them for slew) | runs top-26, top-31 |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit 212bcd4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 212bcd4 |
 
