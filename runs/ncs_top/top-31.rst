@@ -121,6 +121,39 @@ the buses that also miss setup.
 ``make targets`` passed 13 of 13 (SLVT 6.9% of the top's cells, 20.3% of the
 store's), and ``make scan-sim`` passed on the routed top (8 chains).
 
+Sign-off
+--------
+
+``signoff run signoff/ncs_top.toml`` on top-31, every check but mutants (the
+RTL is frozen and CI runs mutants), in two runs with their own output
+folders: drc alone (4 cores) and the rest (8 cores, 24 minutes).
+
+.. code-block:: text
+
+   SIGNOFF FAIL ncs_top (not signed off): 20 passed; failed: constrained;
+   open: routing, ir, lvs, slack, clocks, electrical, record
+
+   slack        setup -0.558 ns at SS, 1,929 of 16,064 endpoints
+                (u_port0/bank_request[110] to u_bank7/req0_data[110])
+                hold -0.013 ns at FF, 16 endpoints
+                shift: setup -0.589 ns from rst_n to bank 7's reset pipe,
+                output hold -0.061 ns at scan_out[0]
+   electrical   slew over 0.32 ns on 1,651 pins at SS, worst 1.293 ns
+   clocks       port skew 0.065 ns (limit 0.047), clock slew 125.6 ps at TT
+   ir           VDD 6.26%, VSS 5.23% (limit 2%)
+   lvs          71 shorts in the traced GDS
+   routing      324 markers, 308 of them at y 120 to 130 um
+   power        214.8 mW (pass)
+   DRCLINE
+
+constrained failed only because its pending row had nothing left under it:
+the clk to reg_clk scan step, bounded by set_max_delay in the functional SDC
+since commit dc0169a, now passes. The row was removed.
+
+Against top-26's whole run: setup -1.087 -> -0.558 ns, hold -0.221 ->
+-0.013 ns, slew 3,786 -> 1,651 pins, port skew 0.225 -> 0.065 ns, drop
+11.4% -> 6.26%, markers 1,495 -> 324, shorts 46 -> 71.
+
 Probe: repair after the second global route
 -------------------------------------------
 

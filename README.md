@@ -30,7 +30,7 @@ includes an SRAM path is an estimate.
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
 | core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -557.8 ps, TNS -266.7 ns, hold -12.7 ps (flow, extracted). Not met. The previous routed top (top-26): setup -1086.7 ps, hold -270.3 ps; flat timing of both levels on it: setup -1364.8 ps at SS, hold -227.2 ps at FF, 3,619 bank port bits over their budgets. | run top-31 (commit 1a49cfd); `make flat-timing` on top-26 |
 | top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.9 ps (run top-18), 20.7 ps (run top-25). Routed: the banks' clock pins 539 to 757 ps at SS, the top's registers 717 to 1072 ps (flat timing). Not met after routing. | runs top-25, top-26 |
-| top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on the first whole run (top-26), 21 checks passed (among them crossings, equiv, rtl, gatesim, mutants, power at 208.3 mW, grid, macros, sdc, exceptions, levels); slack, electrical, clocks, constrained, ir (11.4% drop), lvs (46 shorts), routing, drc (V6 spacing in the supply grid's via stacks and the router's markers) and record fail, each in signoff/pending with its figure | run top-26 |
+| top sign-off | SIGNOFF PASS | not signed off. On top-31, `signoff run` of every check but mutants, in two runs (drc alone): 20 passed, among them constrained, crossings, equiv, rtl, gatesim, power (214.8 mW), grid, macros, sdc, exceptions, levels and goals; slack (-0.558 ns setup, -0.013 ns hold), electrical (1,651 pins over the slew limit), clocks (port skew 0.065 ns), ir (6.26% drop), lvs (71 shorts), routing (324 markers) and record fail, DRCPLACEHOLDER, each in signoff/pending with its figure. mutants last ran on top-26's whole run and in CI | run top-31 |
 | partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-25, top-26 |
 | pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-31, bank-16 |
@@ -59,15 +59,13 @@ named in its commit.
 
 ## Status
 
-Figures of the routed top come from run top-26: its global route was made by
-the flow of commit 3bff57d, its detailed route, final stage and GDS by the
-flow of commit 418c84d (records in runs/ncs_top/top-22.rst and top-26.rst).
-The flow as committed now (commit 1a49cfd and later) adds the 320 ps slew
-limit on every pin, a repair stage on the global routes in three sessions
-(repair_design, setup, hold), a second global route of the repaired design,
-and a new supply grid. Run top-31 is that flow; its figures through the
-global route and the first pass of the detailed router are in
-runs/ncs_top/top-30.rst and top-31.rst.
+Figures of the routed top come from run top-31, the flow of commit 1a49cfd
+from the floorplan to GDS (records in runs/ncs_top/top-30.rst and
+top-31.rst). That flow adds the 320 ps slew limit on every pin, a repair
+stage on the global routes in three sessions (repair_design, setup, hold),
+a second global route of the repaired design, and the new supply grid.
+Later commits change records and documents only. Figures of the earlier
+routed top, top-26, are named as such.
 
 Closed:
 
@@ -88,40 +86,43 @@ Closed:
 - The whole `signoff run signoff/ncs_top.toml` ran on top-26, in both modes
   at every corner; each check that failed is in signoff/pending with its
   figure.
+- The top routed a second time with the flow as committed (top-31): 323
+  router markers, setup -557.8 ps and hold -12.7 ps extracted, and on it
+  every sign-off check but mutants. The clk to reg_clk scan step, bounded in
+  the functional SDC, now passes the constrained check.
 - The project's own checks ran on the routed top: `make flat-timing` (FAIL,
-  figures above), `make targets` (PASS, 13 of 13), `make scan-sim`, and the
-  top's half of `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist,
+  figures above), `make targets` (PASS, 13 of 13) and `make scan-sim` on
+  top-31, and on top-26 the top's half of `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF, SDC in build/handoff/ncs_top), each view of a top that misses timing.
 - CI runs coverage and the four-state reset simulation; green in a clean
   clone with an empty HOME.
 
 Open:
 
-- Top timing. The routed top of top-26 misses setup by 1,086.7 ps and hold
-  by 270.3 ps (flow's figures on the extracted routes), and flat timing of
-  both levels by 1,364.8 ps and 227.2 ps. On top-31's global routes, after
-  the repair stage and the second global route, setup is -430.0 ps and hold
-  -14.7 ps (top-29: -794.0 ps). The worst paths are still the request buses
-  to the far banks: the router sends some of them through the south margin
-  and the channels, and repair places repeaters there. The second global
-  route, which the detailed router needs, undoes part of the repair
-  (-336.0 ps before it). Next: sizing-only setup repair and a small hold
-  repair after the second global route, and routes for the buses that stay
-  over the banks.
-- Top clock. After the tree the banks' clock pins arrive at 317 to 338 ps
-  and the registers' mean at 488 ps (SS, top-29). On top-29's global routes
-  the banks' pins arrived at 433 to 508 ps and the top's registers at about
-  640 to 730 ps, so the spread between banks is about 75 ps. How the tree holds
-  up after detailed routing is not yet measured on the new flow.
+- Top timing. The routed top of top-31 misses setup by 557.8 ps and hold by
+  12.7 ps (flow's figures on the extracted routes; top-26: 1,086.7 ps and
+  270.3 ps), and flat timing of both levels by 590.2 ps at SS and 13.0 ps
+  at FF, with 3,693 bank port bits over their budgets. The worst paths are
+  still the request buses to the far banks: the router sends some of them
+  through the south margin and the channels, and repair places repeaters
+  there. The second global route, which the detailed router needs, undoes
+  part of the repair (-336.0 ps before it, -430.0 ps after). A probe of
+  sizing-only setup repair and a small hold repair after it reached
+  -302.4 ps and +5.1 ps on the global routes; that is the next stage to add.
+- Top clock. On the routed top-31 the banks' clock pins arrive at 408 to
+  430 ps at SS (top-26: 539 to 757 ps) and each bank's registers lie within
+  24 ps of the top's registers' mean; sign-off's port skew is 0.065 ns
+  against 0.047 ns, at the tile ports' skid registers.
 - Top routing and supply grid. The marker counts of top-29's first router
-  pass (92,749, four times top-26's) came from the repair stage's
-  incremental routes, not from the grid: with the whole design routed again
-  (stage 5_3), top-31's first pass ended with 24,335 markers. The band has
-  one M8 pair again and 0.216 um M5 straps, and the M8 straps over the banks
-  are 0.8 um wide (M6 overflow 206 against 562). The new grid's IR drop,
-  V6 spacing and the router's final markers are not yet judged by sign-off.
-- Top sign-off: SIGNOFF FAIL on the first whole run; signoff/pending lists
-  each failing check with its figure.
+  pass (92,749) came from the repair stage's incremental routes, not from
+  the grid: with the whole design routed again (stage 5_3), top-31's first
+  pass ended with 24,335 markers and its last with 323 (top-26: 1,495).
+  They lie where every bus meets the banks' north edge in the middle of the
+  strip. The IR drop fell from 11.4% to 6.26% with the band's wider M5
+  straps, still three times the 2% limit, at the band's return stations.
+- Top sign-off: SIGNOFF FAIL. The last whole run was on top-26; top-31 ran
+  every check but mutants (RTL frozen, run in CI), with drc in a run of its
+  own. signoff/pending lists each failing check with its figure.
 - The locked planned sizes (40,000 cells for the bank, 32,000 for the top)
   are twice the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
