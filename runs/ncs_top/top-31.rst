@@ -144,7 +144,8 @@ folders: drc alone (4 cores) and the rest (8 cores, 24 minutes).
    lvs          71 shorts in the traced GDS
    routing      324 markers, 308 of them at y 120 to 130 um
    power        214.8 mW (pass)
-   DRCLINE
+   drc          5 rules fail on 264 of 1,320 windows: M6.W.2 293, V6.S.1-2-3 49,
+                M6.S.2 28, M7.S.2 20, M4.S.2 2 (run of its own, 1,400 s on 14 cores)
 
 constrained failed only because its pending row had nothing left under it:
 the clk to reg_clk scan step, bounded by set_max_delay in the functional SDC
@@ -152,7 +153,15 @@ since commit dc0169a, now passes. The row was removed.
 
 Against top-26's whole run: setup -1.087 -> -0.558 ns, hold -0.221 ->
 -0.013 ns, slew 3,786 -> 1,651 pins, port skew 0.225 -> 0.065 ns, drop
-11.4% -> 6.26%, markers 1,495 -> 324, shorts 46 -> 71.
+11.4% -> 6.26%, markers 1,495 -> 324, shorts 46 -> 71, drc rules 10 -> 5.
+The V6 spacing markers of the grid's stacks (28,986 on top-26) are gone with
+the 0.08 um cut pitch. The M6.W.2 markers lie at y 142.8 and 146.0 um, the
+centres of the band's two 1.6 um M8 straps: each M5-to-M8 stack there has an
+M6 pad as tall as the strap, and M6 may be at most 640 nm wide across its
+direction. No marker of this rule lies over the banks, where the straps are
+0.8 um wide, in the windows that the deck ran on; why those stacks pass was
+not examined. Narrower band straps, or several narrow pads in each stack,
+are the fix to try.
 
 Probe: repair after the second global route
 -------------------------------------------

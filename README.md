@@ -30,7 +30,7 @@ includes an SRAM path is an estimate.
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
 | core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -557.8 ps, TNS -266.7 ns, hold -12.7 ps (flow, extracted). Not met. The previous routed top (top-26): setup -1086.7 ps, hold -270.3 ps; flat timing of both levels on it: setup -1364.8 ps at SS, hold -227.2 ps at FF, 3,619 bank port bits over their budgets. | run top-31 (commit 1a49cfd); `make flat-timing` on top-26 |
 | top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.9 ps (run top-18), 20.7 ps (run top-25). Routed: the banks' clock pins 539 to 757 ps at SS, the top's registers 717 to 1072 ps (flat timing). Not met after routing. | runs top-25, top-26 |
-| top sign-off | SIGNOFF PASS | not signed off. On top-31, `signoff run` of every check but mutants, in two runs (drc alone): 20 passed, among them constrained, crossings, equiv, rtl, gatesim, power (214.8 mW), grid, macros, sdc, exceptions, levels and goals; slack (-0.558 ns setup, -0.013 ns hold), electrical (1,651 pins over the slew limit), clocks (port skew 0.065 ns), ir (6.26% drop), lvs (71 shorts), routing (324 markers) and record fail, DRCPLACEHOLDER, each in signoff/pending with its figure. mutants last ran on top-26's whole run and in CI | run top-31 |
+| top sign-off | SIGNOFF PASS | not signed off. On top-31, `signoff run` of every check but mutants, in two runs (drc alone): 20 passed, among them constrained, crossings, equiv, rtl, gatesim, power (214.8 mW), grid, macros, sdc, exceptions, levels and goals; slack (-0.558 ns setup, -0.013 ns hold), electrical (1,651 pins over the slew limit), clocks (port skew 0.065 ns), ir (6.26% drop), lvs (71 shorts), routing (324 markers) and record fail, and drc fails 5 rules (M6.W.2 293 at the band's supply via stacks, V6, M6, M7 and M4 spacing at the router's markers; top-26: 10 rules, 28,986 V6 markers in the grid's stacks), each in signoff/pending with its figure. mutants last ran on top-26's whole run and in CI | run top-31 |
 | partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-25, top-26 |
 | pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-31, bank-16 |
