@@ -120,6 +120,9 @@ Open:
   They lie where every bus meets the banks' north edge in the middle of the
   strip. The IR drop fell from 11.4% to 6.26% with the band's wider M5
   straps, still three times the 2% limit, at the band's return stations.
+  drc fails 5 rules; 293 of its markers (M6.W.2) are the M6 pads of the
+  band's M5-to-M8 stacks under its 1.6 um M8 straps.
+- Top hand-off views were last built on top-26, not yet on top-31.
 - Top sign-off: SIGNOFF FAIL. The last whole run was on top-26; top-31 ran
   every check but mutants (RTL frozen, run in CI), with drc in a run of its
   own. signoff/pending lists each failing check with its figure.
