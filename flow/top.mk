@@ -31,7 +31,7 @@ bank_views = $(bank_view_dir)/ncs_bank.lef $(foreach tag,SS FF TT,$(bank_view_di
 bank_view_env = FLOW_DIR=flow VIEW_DIR=$(bank_view_dir) BANK_DB=$(bank_view_db) \
   BANK_CLOCK_TREE=$(bank_clock_tree) THREADS=1
 
-.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-grt-repair top-grt-again top-grt-resize top-route top-final top-gds
+.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-grt-repair top-grt-again top-grt-resize top-route top-eco top-final top-gds
 
 $(bank_standin_dir)/2_floorplan.odb: $(BUILD)/ncs_bank/1_synth.v
 	@mkdir -p $(bank_standin_dir)/reports
@@ -112,9 +112,16 @@ top-route: top-grt-resize
 	  env $(top_env) THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_route_iterations) \
 	    openroad -no_init -no_splash -threads $(top_route_threads) -exit flow/ncs_top/route.tcl
 
-top-final: top-route
+# The ECO on the routed database swaps thresholds only.
+top-eco: top-route
+	@$(flow_stage) $(top_dir) 5_5_eco $(top_dir)/5_5_eco.odb "$(top_settings)" \
+	  $(top_dir)/5_route.odb $(bank_views) flow/ncs_top/eco_swap.tcl flow/ncs_top/eco_apply.tcl \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
+	  env $(top_env) sh -c "$(top_openroad) flow/ncs_top/eco_swap.tcl && $(top_openroad) flow/ncs_top/eco_apply.tcl"
+
+top-final: top-eco
 	@$(flow_stage) $(top_dir) 6_final $(top_dir)/6_final.odb "$(top_settings)" \
-	  $(top_dir)/5_route.odb $(bank_views) flow/ncs_top/final.tcl \
+	  $(top_dir)/5_5_eco.odb $(bank_views) flow/ncs_top/final.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/final.tcl
 

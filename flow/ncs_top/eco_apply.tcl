@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/ncs_top/setup.tcl
+set out $::env(BLOCK_BUILD)
+set views $::env(VIEW_DIR)
+
+# DESIGN
+# Extraction changes the routed database, so the swaps of eco_swap.tcl are
+# applied to a fresh copy.
+read_platform $vts {} $corners
+read_lef $views/$partition.lef
+read_db $out/5_route.odb
+
+# SWAPS
+set block [ord::get_db_block]
+set swaps [open $out/5_5_swaps.txt]
+set count 0
+while {[gets $swaps line] >= 0} {
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: cannot apply $line"
+  }
+  if {![$inst swapMaster $master]} {
+    error "eco: swap refused for $line"
+  }
+  incr count
+}
+close $swaps
+puts "eco: $count threshold swaps applied"
+
+check_legal
+write_db $out/5_5_eco.odb

@@ -1,0 +1,140 @@
+source $::env(FLOW_DIR)/lib/platform.tcl
+source $::env(FLOW_DIR)/lib/checks.tcl
+source $::env(FLOW_DIR)/lib/reports.tcl
+source $::env(FLOW_DIR)/ncs_top/checks.tcl
+source $::env(FLOW_DIR)/ncs_top/reports.tcl
+source $::env(FLOW_DIR)/ncs_top/setup.tcl
+set out $::env(BLOCK_BUILD)
+set views $::env(VIEW_DIR)
+set reports $out/reports
+set_thread_count $::env(THREADS)
+
+# DESIGN
+read_platform $vts {} $corners
+read_lef $views/$partition.lef
+foreach corner $corners {
+  read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
+}
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_files
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_platform_rc
+set_dont_use $repair_dont_use
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_5_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_5_eco.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# THRESHOLD SWAP
+# The detailed routes lose about 130 ps against the global ones (top-31).
+# A cell of another threshold has the same outline and pins, so the swaps
+# need no new routes. repair_timing crashed on the extracted parasitics
+# (signal 11 in its first pass), so the cells on each failing path are
+# swapped here one threshold faster, in rounds.
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc setup_slack {} { return [sta::time_sta_ui [sta::worst_slack_cmd max]] }
+proc hold_slack {} { return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] }
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  incr cells
+  if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+set slvt_cap [expr {int($cells * $slvt_limit / 100.0) - 1}]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set eco_rounds 6
+set eco_paths 3000                      ;# failing endpoints a round
+set swaps [open $out/5_5_swaps.txt w]
+set swapped [dict create]
+set hold_floor [expr {min([hold_slack], 0.0)}]
+puts [format "eco: start setup %.1f ps, hold %.1f ps" [setup_slack] [hold_slack]]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set round_swaps {}
+  foreach end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
+      -slack_max 0.0 -sort_by_slack] {
+    set pins [lreverse [[$end path] pins]]
+    for {set first 0} {$first < [llength $pins]} {incr first} {
+      if {[get_property [lindex $pins $first] is_register_clock]} break
+    }
+    if {$first == [llength $pins]} { set first 0 }
+    foreach pin [lrange $pins $first end] {
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set name [$inst getName]
+      if {[dict exists $swapped $name,$round]} continue
+      set target [faster_master [[$inst getMaster] getName]]
+      if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
+      if {[string match *_SL $target]} {
+        if {$slvt >= $slvt_cap} continue
+        incr slvt
+      }
+      dict set swapped $name,$round 1
+      lappend round_swaps [list $name [[$inst getMaster] getName] $target]
+      replace_cell $name $target
+    }
+  }
+  if {[llength $round_swaps] == 0} break
+
+  # A swap that leaves hold worse than before the ECO goes back.
+  set undone 0
+  if {[hold_slack] < $hold_floor} {
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_floor -sort_by_slack] {
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [$pin instance]]
+        foreach swap $round_swaps {
+          if {[lindex $swap 0] eq $name && [[[$block findInst $name] getMaster] getName] eq [lindex $swap 2]} {
+            replace_cell $name [lindex $swap 1]
+            if {[string match *_SL [lindex $swap 2]]} { incr slvt -1 }
+            incr undone
+          }
+        }
+      }
+    }
+  }
+  puts [format "eco: round %d, %d swaps, %d undone, setup %.1f ps, hold %.1f ps" \
+    $round [llength $round_swaps] $undone [setup_slack] [hold_slack]]
+}
+
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  if {[dict get $before $name] ne $master} {
+    puts $swaps "$name $master"
+    incr count
+  }
+}
+close $swaps
+check_slvt_share $slvt_limit
+puts "eco: $count threshold swaps"
