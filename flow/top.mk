@@ -31,7 +31,7 @@ bank_views = $(bank_view_dir)/ncs_bank.lef $(foreach tag,SS FF TT,$(bank_view_di
 bank_view_env = FLOW_DIR=flow VIEW_DIR=$(bank_view_dir) BANK_DB=$(bank_view_db) \
   BANK_CLOCK_TREE=$(bank_clock_tree) THREADS=1
 
-.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-grt-repair top-grt-again top-grt-resize top-route top-eco top-final top-gds
+.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-grt-repair top-grt-again top-route top-eco top-final top-gds
 
 $(bank_standin_dir)/2_floorplan.odb: $(BUILD)/ncs_bank/1_synth.v
 	@mkdir -p $(bank_standin_dir)/reports
@@ -98,16 +98,10 @@ top-grt-again: top-grt-repair
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/grt_again.tcl
 
-top-grt-resize: top-grt-again
-	@$(flow_stage) $(top_dir) 5_4_grt $(top_dir)/5_4_grt.odb "$(top_settings)" \
-	  $(top_dir)/5_3_grt.odb $(bank_views) flow/ncs_top/grt_resize.tcl \
-	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
-	  env $(top_env) $(top_openroad) flow/ncs_top/grt_resize.tcl
-
-top-route: top-grt-resize
+top-route: top-grt-again
 	@$(flow_stage) $(top_dir) 5_route $(top_dir)/5_route.odb \
 	  "$(top_settings) ROUTE_THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_route_iterations)" \
-	  $(top_dir)/5_4_grt.odb $(bank_views) flow/ncs_top/route.tcl \
+	  $(top_dir)/5_3_grt.odb $(bank_views) flow/ncs_top/route.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) -- \
 	  env $(top_env) THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_route_iterations) \
 	    openroad -no_init -no_splash -threads $(top_route_threads) -exit flow/ncs_top/route.tcl

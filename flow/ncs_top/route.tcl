@@ -13,7 +13,7 @@ read_lef $views/$partition.lef
 foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
-read_db $out/5_4_grt.odb
+read_db $out/5_3_grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # DETAILED ROUTE
