@@ -72,11 +72,12 @@ foreach inst [$block getInsts] {
 set eco_rounds 6
 set eco_paths 3000                      ;# failing endpoints a round
 set swaps [open $out/5_5_swaps.txt w]
-set swapped [dict create]
 set hold_floor [expr {min([hold_slack], 0.0)}]
 puts [format "eco: start setup %.1f ps, hold %.1f ps" [setup_slack] [hold_slack]]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set round_swaps {}
+  # The paths are read in full before any cell changes, since a swap
+  # invalidates the pins of the paths found.
+  set names {}
   foreach end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
       -slack_max 0.0 -sort_by_slack] {
     set pins [lreverse [[$end path] pins]]
@@ -86,42 +87,130 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$first == [llength $pins]} { set first 0 }
     foreach pin [lrange $pins $first end] {
       if {[get_property $pin is_port]} continue
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      set name [$inst getName]
-      if {[dict exists $swapped $name,$round]} continue
-      set target [faster_master [[$inst getMaster] getName]]
-      if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
-      if {[string match *_SL $target]} {
-        if {$slvt >= $slvt_cap} continue
-        incr slvt
-      }
-      dict set swapped $name,$round 1
-      lappend round_swaps [list $name [[$inst getMaster] getName] $target]
-      replace_cell $name $target
+      lappend names [get_full_name [$pin instance]]
     }
+  }
+  set round_swaps {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set target [faster_master [[$inst getMaster] getName]]
+    if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
+    if {[string match *_SL $target]} {
+      if {$slvt >= $slvt_cap} continue
+      incr slvt
+    }
+    lappend round_swaps [list $name [[$inst getMaster] getName] $target]
+    replace_cell $name $target
   }
   if {[llength $round_swaps] == 0} break
 
   # A swap that leaves hold worse than before the ECO goes back.
   set undone 0
   if {[hold_slack] < $hold_floor} {
+    set names {}
     foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
         -slack_max $hold_floor -sort_by_slack] {
       foreach pin [[$end path] pins] {
-        if {[get_property $pin is_port]} continue
-        set name [get_full_name [$pin instance]]
-        foreach swap $round_swaps {
-          if {[lindex $swap 0] eq $name && [[[$block findInst $name] getMaster] getName] eq [lindex $swap 2]} {
-            replace_cell $name [lindex $swap 1]
-            if {[string match *_SL [lindex $swap 2]]} { incr slvt -1 }
-            incr undone
-          }
+        if {![get_property $pin is_port]} {
+          lappend names [get_full_name [$pin instance]]
         }
+      }
+    }
+    set names [lsort -unique $names]
+    foreach swap $round_swaps {
+      if {[lindex $swap 0] in $names} {
+        replace_cell [lindex $swap 0] [lindex $swap 1]
+        if {[string match *_SL [lindex $swap 2]]} { incr slvt -1 }
+        incr undone
       }
     }
   }
   puts [format "eco: round %d, %d swaps, %d undone, setup %.1f ps, hold %.1f ps" \
+    $round [llength $round_swaps] $undone [setup_slack] [hold_slack]]
+}
+
+# HOLD SWAP
+# The cells of a path that misses hold at FF go one threshold slower where
+# the path through them has setup slack to spare at SS.
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set setup_floor [setup_slack]
+set hold_spare 60.0                     ;# ps of setup slack that a slower cell must leave
+proc near_critical {spare} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 50000 -endpoint_path_count 1 \
+      -slack_max $spare] {
+    foreach pin [[$end path] pins] {
+      if {![get_property $pin is_port]} {
+        lappend names [get_full_name [$pin instance]]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+for {set round 1} {$round <= $eco_rounds && [hold_slack] < 0.0} {incr round} {
+  set critical [near_critical $hold_spare]
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count $eco_paths -endpoint_path_count 1 \
+      -slack_max 0.0 -sort_by_slack] {
+    set pins [lreverse [[$end path] pins]]
+    for {set first 0} {$first < [llength $pins]} {incr first} {
+      if {[get_property [lindex $pins $first] is_register_clock]} break
+    }
+    if {$first == [llength $pins]} { set first 0 }
+    foreach pin [lrange $pins [expr {$first + 1}] end] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      set name [get_full_name [$pin instance]]
+      if {[lsearch -sorted $critical $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  set round_swaps {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set target [slower_master [[$inst getMaster] getName]]
+    if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
+    lappend round_swaps [list $name [[$inst getMaster] getName] $target]
+    replace_cell $name $target
+    if {[string match *_SL [lindex $round_swaps end 1]]} { incr slvt -1 }
+  }
+  if {[llength $round_swaps] == 0} break
+
+  # Setup must stay where the swaps above left it.
+  set undone 0
+  for {set pass 0} {$pass < 3 && [setup_slack] < $setup_floor} {incr pass} {
+    set names {}
+    foreach end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
+        -slack_max $setup_floor -sort_by_slack] {
+      foreach pin [[$end path] pins] {
+        if {![get_property $pin is_port]} {
+          lappend names [get_full_name [$pin instance]]
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    set kept {}
+    foreach swap $round_swaps {
+      if {[lindex $swap 0] in $names} {
+        replace_cell [lindex $swap 0] [lindex $swap 1]
+        incr undone
+      } else {
+        lappend kept $swap
+      }
+    }
+    set round_swaps $kept
+  }
+  puts [format "eco: hold round %d, %d swaps, %d undone, setup %.1f ps, hold %.1f ps" \
     $round [llength $round_swaps] $undone [setup_slack] [hold_slack]]
 }
 
