@@ -7,14 +7,14 @@ import tempfile
 from pathlib import Path
 
 # BUMP SITES
-# Four rows over the strip, one bump site over every other pair of M9 straps
+# Four rows over the strip, one bump site over every fourth pair of M9 straps
 # in each row, 40 um apart. The rails alternate from site to site and from row to row, so that a
 # rail's bumps stand about 53 um apart on a checkerboard. A bump's pad is
 # 16 um across and feeds its own strap at five points under it.
 ROWS = 4
 PAD = 16.0
 POINTS = 5
-PAIR_STEP = 2
+PAIR_STEP = 4
 RAILS = ("VDD", "VSS")
 
 DUMP = r"""
@@ -66,9 +66,10 @@ def read_straps(database):
 
 
 def bump_sites(die, straps):
-    pairs = list(zip(straps["VDD"], straps["VSS"]))[::PAIR_STEP]
-    if len(straps["VDD"]) != len(straps["VSS"]):
+    # A lone strap at the core's east end has no partner and gets no bump.
+    if abs(len(straps["VDD"]) - len(straps["VSS"])) > 1:
         sys.exit("bumps: the rails have different numbers of M9 straps")
+    pairs = list(zip(straps["VDD"], straps["VSS"]))[::PAIR_STEP]
     row_pitch = die[1] / ROWS
     sites = {rail: [] for rail in RAILS}
     for row in range(ROWS):

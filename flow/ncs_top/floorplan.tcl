@@ -283,42 +283,49 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 1.0
 
-# M8 pairs stand 20 um apart over the banks, the last one 14 um short of
+# M8 pairs stand 10 um apart over the banks, the last one 14 um short of
 # their north edge. The stacked vias of a pair at that edge stood among the
 # banks' signal pins, where most of top-26's router markers lay (y 120 to
-# 127 um). Six pairs reach y 113 um.
+# 127 um). Eleven pairs reach y 113 um. Each bank draws about 21 mW on its
+# M5 pins, and with pairs 20 um apart its pins' nodes dropped 38 mV.
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 2.4 -pitch 20.0 -offset 7.52 \
-  -number_of_straps 6 -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.2 -pitch 10.0 -offset 7.52 \
+  -number_of_straps 11 -starts_with GROUND
 
 # The south margin's M5 straps end under the banks. They reach the lowest VSS
 # strap, and get a VDD strap of their own.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0 \
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.6 -pitch 20.0 -offset 2.0 \
   -number_of_straps 1 -starts_with POWER
 
-# The band has one pair, in its top rows over the tile ports. Every stack
-# from M8 to M5 blocks about 25 M6 tracks, and with two more pairs in the
-# band's middle rows, where the buses run, the router's first pass left four
-# times the markers (top-29). The band's M5 straps are 0.216 um wide instead of 0.12,
-# since they carry its current down to the return stations (drop 11.4% at
-# the band's south rows with 0.12 um straps, top-26).
-set band_pair_y [expr {$die_height - $core_inset_y - 4.9}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 \
+# The band has two pairs, one in its top rows over the tile ports and one
+# over its row of bump sites. With one pair at the top, the band's current
+# ran down 18 um of M5 strap, and the bump current up 7 um of one M9 strap,
+# to reach it (top-31: 43.8 mV at the band's south rows).
+set band_pair_y [expr {$die_height - $core_inset_y - 5.5}]
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.2 -pitch 20.0 \
   -offset [expr {$band_pair_y - $core_y}] -number_of_straps 1 -starts_with GROUND
+set bump_pair_y [expr {$band_y + 3.8}]
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.2 -pitch 20.0 \
+  -offset [expr {$bump_pair_y - $core_y}] -number_of_straps 1 -starts_with GROUND
 
-# M9 every 20 um halves the M8 runs between straps. Bump sites stay 40 um
-# apart, over every other pair.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+# M9 every 10 um, 1.9 um wide, as wide as the layer allows. Bump sites stay
+# 40 um apart, over every fourth pair.
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.6 -pitch 10.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Stacked vias get the cut pitch that the V6 spacing rule needs: the default
-# arrays failed V6.S.1-2-3 28,986 times (top-26).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# arrays failed V6.S.1-2-3 28,986 times (top-26). At most six rows of cuts
+# keep the stack's M6 pad under the 640 nm limit on its height (M6.W.2: 293
+# pads of 1.6 um straps and many of 0.8 um, top-31).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name banks -macro -cells $partition -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08}
+# No halo on the banks' north side: with one there, the band's M5 straps
+# stopped a row short, and the band's lowest VDD rail had no via to them
+# (10 mV more drop in that row, top-31).
+define_pdn_grid -name banks -macro -cells $partition -halo [list $halo $halo $halo 0.0]
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 6
 
 pdngen
 check_supplies {VDD VSS}
