@@ -27,7 +27,13 @@ set register_side [at_mean_arrival reg_clk]
 # CORE PORTS
 set core_inputs [get_ports {tile*_req_valid tile*_req_data[*] edge*_ack scan_in[*]}]
 set core_outputs [get_ports {tile*_req_ready tile*_rsp_valid tile*_rsp_data[*] tile*_edge_free
-  edge*_ready edge*_data[*] scan_out[*]}]
+  edge*_ready edge*_data[*]}]
+# Chain 0 ends on reg_ack, so scan_out[0] is timed on the register side.
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne "scan_out\[0\]"} {
+    lappend core_outputs $port
+  }
+}
 set_input_delay {*}$core_side -max 4000.0 $core_inputs
 set_input_delay {*}$core_side -min 0.0 $core_inputs
 set_output_delay {*}$core_side -max 4000.0 $core_outputs
@@ -35,15 +41,18 @@ set_output_delay {*}$core_side -min 0.0 $core_outputs
 
 # REGISTER PORT
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[0]}]
 set_input_delay {*}$register_side -max 4000.0 $register_inputs
 set_input_delay {*}$register_side -min 0.0 $register_inputs
 set_output_delay {*}$register_side -max 4000.0 $register_outputs
 set_output_delay {*}$register_side -min 0.0 $register_outputs
 
 # RESETS
-set_input_delay {*}$core_side 0.0 [get_ports rst_n]
-set_input_delay {*}$register_side 0.0 [get_ports reg_rst_n]
+# The bounds below are from the pin, so the inputs are not delayed to the
+# clocks' mean arrivals: with that, rst_n's bound also counted 648 ps of
+# clock tree (top-32).
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 
 # rst_n is asynchronous. With test_mode high it drives both internal core
 # resets directly, and the bound keeps that net within one core period.
