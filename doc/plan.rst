@@ -488,23 +488,32 @@ Power
 
 The static IR drop limit of 3% is split 1% in a bank and 2% at the top,
 because the drops add. A bank's grid runs on M1, M2 and M5 with M5 pins. The
-top's mesh runs on M8 (a pair every 20 um) and M9 (1.6 um straps, a pair
-every 20 um), with stacked vias to the band's M5 straps and to the banks' M5.
-Each M5-to-M8 stack blocks the M6 tracks under its strap, and over a bank
-there is one at every bank M5 strap, 5.4 um apart. The M8 straps over the
-banks are therefore 0.8 um wide: against 1.6 um straps the global route had
-206 M6 overflows instead of 562 after the repair stage (runs top-31 and
-top-30). Over the banks six M8 pairs end 14 um short of their north edge,
-where the banks' signal pins are reached from above. The band, where the
-buses run on M4 and M6, has a single pair of 1.6 um straps in its top rows
-over the tile ports. With two more
-pairs in its middle rows the first detailed-route pass left four times as
-many markers (run top-29). The band draws about three times the strip's mean
-power density, and its M5 straps carry that current down from the pair, so
-they are 0.216 um wide against 0.12 um in top-26, whose band reached an 11.4%
-drop at its south rows. The stacked vias use a cut pitch of 0.08 um, which the V6 spacing rule
+top's mesh runs on M8 and M9, with stacked vias to the band's M5 straps and
+to the banks' M5 pins. M8 and M9 carry no signals, so their straps are
+1.9 um wide, just under the layers' 2 um limit, and the M9 pairs stand
+10 um apart.
+
+Each bank draws about 21 mW, four fifths of the store's power, through its
+M5 pins, which reach the mesh only where an M8 strap crosses them. Over the
+banks there is therefore an M8 pair every 10 um, eleven in all, ending 14 um
+short of the banks' north edge, because the stacks of a pair at that edge
+stood among the banks' signal pins, where most of top-26's router markers lay.
+Every stack blocks the M6 tracks under it, so each keeps six rows of cuts.
+Its M6 pad is then 0.45 um tall, under the 640 nm limit of that layer's
+width, and it blocks about six M6 tracks, against ten under the 0.8 um
+straps of top-31.
+
+The band has two pairs. One stands in its top rows over the tile ports, and
+one over the band's row of bump sites, so that the bump current reaches M8
+without climbing an M9 strap and the band's M5 straps (0.216 um wide) carry
+their current at most 8 um. With one pair at the top, a drop analysis of
+top-31 gave 43.8 mV at the band's south rows. The banks' grid has no halo on
+their north side, since with one the band's M5 straps stopped a row short of
+its lowest rail.
+
+The stacked vias use a cut pitch of 0.08 um, which the V6 spacing rule
 needs. The mesh is fed at bump sites in four rows over the strip, one site
-over every other pair of M9 straps in each row (40 um apart), alternating
+over every fourth pair of M9 straps in each row (40 um apart), alternating
 between the rails from site to site and from row to row, so that a rail's
 bumps stand about 53 um apart. A bump's 16 um pad feeds
 its strap at five points, which sign-off takes as its feed points
