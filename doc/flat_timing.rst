@@ -237,3 +237,50 @@ the bank's mean.
      - 153.0
 
 A whole run took 199 s.
+
+Routed top
+----------
+
+On the routed top the check runs on the final databases and their SPEF. We
+ran it on runs top-32 and top-33, with the shift SDC of commit 3f6c545 (in
+top-32's first run, with the earlier SDC, the shift mode's reset bound
+read -580.6 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-32
+     - top-33
+   * - functional setup, SS (ps)
+     - -403.4
+     - -380.9
+   * - functional setup, FF (ps)
+     - -100.1
+     - -107.5
+   * - functional hold, FF (ps)
+     - -13.0
+     - -51.9
+   * - functional hold, SS (ps)
+     - +18.1
+     - -2.6
+   * - shift setup, SS (ps)
+     - +52.5
+     - +69.2
+   * - shift hold, FF (ps)
+     - -5.8
+     - -48.8
+   * - bank port bits over budget
+     - 3,438
+     - 3,470
+   * - banks' clock pins, SS (ps)
+     - 387 to 430
+     - 383 to 452
+   * - spread of the top's own registers, SS (ps)
+     - 124.1
+     - 177.4
+
+The worst setup paths are the request hops from port 0 to bank 7. Most hold
+misses of top-33 in the flow's own timing end at the tile ports' skid
+registers, whose clocks arrive late against their short input paths. A whole
+run took about 210 s.

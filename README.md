@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Routed top level](doc/images/ncs_top.png)
 
-*The routed top level's GDS (run top-31): the eight bank partitions in one
+*The routed top level's GDS (run top-33): the eight bank partitions in one
 row under the north band, with the buses on M6 and M7 over them. The placed
 top with its units in colour is doc/images/ncs_top_place.png (run top-14),
 and the routed bank is doc/images/ncs_bank.png.*
@@ -28,18 +28,19 @@ includes an SRAM path is an estimate.
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit cd87eac |
 | bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none pending | `signoff run signoff/ncs_bank.toml`, run bank-16, again on commit 2308dbf |
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +11.2 ps at SS, hold +8.5 ps at FF, both modes | bank sign-off, run bank-16 |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -557.8 ps, TNS -266.7 ns, hold -12.7 ps (flow, extracted). Not met. The previous routed top (top-26): setup -1086.7 ps, hold -270.3 ps; flat timing of both levels on it: setup -1364.8 ps at SS, hold -227.2 ps at FF, 3,619 bank port bits over their budgets. | run top-31 (commit 1a49cfd); `make flat-timing` on top-26 |
-| top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.9 ps (run top-18), 20.7 ps (run top-25). Routed: the banks' clock pins 539 to 757 ps at SS, the top's registers 717 to 1072 ps (flat timing). Not met after routing. | runs top-25, top-26 |
-| top sign-off | SIGNOFF PASS | not signed off. On top-31, `signoff run` of every check but mutants, in two runs (drc alone): 20 passed, among them constrained, crossings, equiv, rtl, gatesim, power (214.8 mW), grid, macros, sdc, exceptions, levels and goals; slack (-0.558 ns setup, -0.013 ns hold), electrical (1,651 pins over the slew limit), clocks (port skew 0.065 ns), ir (6.26% drop), lvs (71 shorts), routing (324 markers) and record fail, and drc fails 5 rules (M6.W.2 293 at the band's supply via stacks, V6, M6, M7 and M4 spacing at the router's markers; top-26: 10 rules, 28,986 V6 markers in the grid's stacks), each in signoff/pending with its figure. mutants last ran on top-26's whole run and in CI | run top-31 |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -367.4 ps, TNS -122.2 ns, hold -44.6 ps (flow, extracted, after the threshold ECO). Not met. Sign-off: setup -0.367 ns at SS, hold -0.045 ns at FF. Flat timing of both levels: setup -380.9 ps at SS, hold -51.9 ps at FF, 3,470 bank port bits over their budgets. With the previous grid (top-32): -371.6 ps and -12.7 ps. | run top-33 (commit 138229a); `make flat-timing` on top-33 |
+| top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.9 ps (run top-18), 20.7 ps (run top-25). Routed: the banks' clock pins 383 to 452 ps at SS and the top's registers over 177 ps (flat timing); sign-off's port skew 0.089 ns against 0.047 ns. Not met after routing. | run top-33 |
+| top sign-off | SIGNOFF PASS | not signed off. The whole `signoff run signoff/ncs_top.toml` on top-33, both modes at every corner in one run: 22 passed, among them mutants, constrained, crossings, equiv, rtl, gatesim, power (216.6 mW), grid, macros, sdc, exceptions, levels and goals; slack, electrical (1,365 pins over the slew limit), clocks (port skew 0.089 ns), ir (3.52% drop), lvs (69 shorts), routing (335 markers) and drc (6 rules, M7.W.3 552 at the grid's stacks) open, and record failed on its stale pending row, since removed. Each open check is in signoff/pending with its figure. | run top-33 |
 | partition utilization | 54% | 54.3% at the floorplan, 56.9% routed (`make targets`) | runs bank-12, bank-16 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-25, top-26 |
-| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-31, bank-16 |
-| SLVT share | at most 28% of cells | bank 24.9%, top 6.9%, store 20.3% (`make targets`) | runs bank-16, top-31 |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-33, bank-16 |
+| SLVT share | at most 28% of cells | bank 24.9%, top 20.8%, store 23.9% (`make targets`) | runs bank-16, top-33 |
 | static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off |
+| static IR drop, top | 2% of the 3% | 3.52% on VDD, 3.17% on VSS (sign-off, workload power, the macros at the specification's figures, so an estimate); top-32 with the previous grid: 6.48%. Not met. | run top-33 |
 | scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS) | runs bank-16, top-26 |
 | control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
-| top cells | about 16,000 of its own (estimate) | 19,740 synthesized; 30,717 routed in top-26 (taps left out), 39,344 in top-31 as the flow counts them, with the repair stage's buffers (2,337 of them for slew) | runs top-26, top-31 |
+| top cells | about 16,000 of its own (estimate) | 19,740 synthesized; 38,177 routed in top-33 as the flow counts them (taps left out), with the repair stage's buffers | runs top-26, top-33 |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit 212bcd4 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 212bcd4 |
 
@@ -59,13 +60,15 @@ named in its commit.
 
 ## Status
 
-Figures of the routed top come from run top-31, the flow of commit 1a49cfd
-from the floorplan to GDS (records in runs/ncs_top/top-30.rst and
-top-31.rst). That flow adds the 320 ps slew limit on every pin, a repair
-stage on the global routes in three sessions (repair_design, setup, hold),
-a second global route of the repaired design, and the new supply grid.
-Later commits change records and documents only. Figures of the earlier
-routed top, top-26, are named as such.
+Figures of the routed top come from run top-33, the flow of commit 138229a
+from the floorplan to GDS (records in runs/ncs_top/top-32.rst and
+top-33.rst). Against top-31 that flow adds a supply mesh of 1.9 um M8 and
+M9 straps with M8 pairs every 10 um over the banks and a second pair over
+the band's bump row, stacks with at most six rows of cuts, and stage 5_5, an
+ECO on the routed database that swaps thresholds, which needs no new
+routes. Commit 3f6c545 then corrected the shift-mode SDC, which the flow
+does not read. Later commits change records and documents only. Figures of
+earlier runs are named as such.
 
 Closed:
 
@@ -77,55 +80,50 @@ Closed:
   starve run caught the three top-level survivors of the arbiter's masks.
 - Constraints by mode and level, port budgets for the bank
   (doc/bank_budgets.rst), pin orders for the tile-decoder and loop-filter
-  owners (doc/pin_order.rst, regenerated from the routed top).
+  owners (doc/pin_order.rst).
 - The bank partition routed to GDS and signed off (SIGNOFF PASS, run bank-16).
-- The top taken to GDS for the first time (run top-26): scan chains through
-  the banks, a clock tree balanced to the banks' insertion delay, the band
-  grown to 21.60 um (doc/plan.rst, Floorplan), global and detailed routing
-  on M1 to M7 with the supply mesh on M8 and M9, fill and GDS.
-- The whole `signoff run signoff/ncs_top.toml` ran on top-26, in both modes
-  at every corner; each check that failed is in signoff/pending with its
-  figure.
-- The top routed a second time with the flow as committed (top-31): 323
-  router markers, setup -557.8 ps and hold -12.7 ps extracted, and on it
-  every sign-off check but mutants. The clk to reg_clk scan step, bounded in
-  the functional SDC, now passes the constrained check.
-- The project's own checks ran on the routed top: `make flat-timing` (FAIL,
-  figures above), `make targets` (PASS, 13 of 13) and `make scan-sim` on
-  top-31, and on top-26 the top's half of `make handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF, SDC in build/handoff/ncs_top), each view of a top that misses timing.
+- The top routed to GDS with the flow as committed (top-33): scan chains
+  through the banks, a clock tree balanced to the banks' insertion delay,
+  repair on the global routes, a second global route, a bounded detailed
+  route (335 markers), the threshold ECO (setup -518.0 -> -367.4 ps), fill
+  and GDS.
+- The whole `signoff run signoff/ncs_top.toml` on top-33 in one run, both
+  modes at every corner, mutants included: 22 checks passed, and each open
+  check is in signoff/pending with its figure. The top's figures are in
+  runs/signoff.csv. The same whole run on top-32 (top-31's routes with the
+  ECO) is in its record.
+- The project's own checks on the routed top: `make flat-timing` (FAIL,
+  figures above and in signoff/pending), `make targets` (PASS, 13 of 13) on
+  top-33, `make scan-sim` on top-31; the top's half of `make handoff` on
+  top-33 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in
+  build/handoff/ncs_top), each view of a top that misses timing.
+- Shift-mode constraints: the reset inputs are bounded from the pin and
+  scan_out[0] is timed against reg_clk; the shift mode's setup now passes.
 - CI runs coverage and the four-state reset simulation; green in a clean
   clone with an empty HOME.
 
 Open:
 
-- Top timing. The routed top of top-31 misses setup by 557.8 ps and hold by
-  12.7 ps (flow's figures on the extracted routes; top-26: 1,086.7 ps and
-  270.3 ps), and flat timing of both levels by 590.2 ps at SS and 13.0 ps
-  at FF, with 3,693 bank port bits over their budgets. The worst paths are
-  still the request buses to the far banks: the router sends some of them
-  through the south margin and the channels, and repair places repeaters
-  there. The second global route, which the detailed router needs, undoes
-  part of the repair (-336.0 ps before it, -430.0 ps after). A probe of
-  sizing-only setup repair and a small hold repair after it reached
-  -302.4 ps and +5.1 ps on the global routes; that is the next stage to add.
-- Top clock. On the routed top-31 the banks' clock pins arrive at 408 to
-  430 ps at SS (top-26: 539 to 757 ps) and each bank's registers lie within
-  24 ps of the top's registers' mean; sign-off's port skew is 0.065 ns
-  against 0.047 ns, at the tile ports' skid registers.
-- Top routing and supply grid. The marker counts of top-29's first router
-  pass (92,749) came from the repair stage's incremental routes, not from
-  the grid: with the whole design routed again (stage 5_3), top-31's first
-  pass ended with 24,335 markers and its last with 323 (top-26: 1,495).
-  They lie where every bus meets the banks' north edge in the middle of the
-  strip. The IR drop fell from 11.4% to 6.26% with the band's wider M5
-  straps, still three times the 2% limit, at the band's return stations.
-  drc fails 5 rules; 293 of its markers (M6.W.2) are the M6 pads of the
-  band's M5-to-M8 stacks under its 1.6 um M8 straps.
-- Top hand-off views were last built on top-26, not yet on top-31.
-- Top sign-off: SIGNOFF FAIL. The last whole run was on top-26; top-31 ran
-  every check but mutants (RTL frozen, run in CI), with drc in a run of its
-  own. signoff/pending lists each failing check with its figure.
+- Top timing. Setup misses by 0.367 ns at SS (1,202 endpoints, the request
+  buses to the far banks, which the router sends through the south margin
+  and the channels) and hold by 0.045 ns at FF (405 endpoints). The second
+  global route, which the detailed router needs, undoes part of the repair
+  on the first (setup -325.6 -> -445.3 ps, hold -11.0 -> -47.6 ps). Resizing
+  on the second global routes (stage 5_4 of top-32) gained 128 ps there, but
+  its incremental routes gave the router 64,126 markers at 60% of its first
+  pass, so it was taken out again. Next: hold repair and repeater sizing
+  with slew margin in stage 5_2, so that the second route keeps them, and a
+  hold rule in the ECO that allows no new hold miss.
+- Top clock. After routing the top's registers spread over 177 ps at SS and
+  the tile ports' skid registers arrive 89 ps after the mean (port skew
+  limit 0.047 ns); a leaf net 89 um wide has a 123 ps clock slew at TT.
+- Supply grid. The drop is 3.52% against 2%, at the top rows of the
+  channels between the banks and at the banks' own pin nodes. drc fails
+  M7.W.3 at the stacks' 192 nm M7 pads (six columns of cuts); limiting the
+  rows alone is the next grid change, not yet run.
+- Routing. 335 router markers and 69 shorts where every bus meets the
+  banks' north edge in the middle of the strip (x 400 to 600 um).
+- Top sign-off: SIGNOFF FAIL, the store as a whole is not signed off.
 - The locked planned sizes (40,000 cells for the bank, 32,000 for the top)
   are twice the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
