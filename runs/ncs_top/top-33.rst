@@ -144,6 +144,7 @@ setup met and hold -48.8 ps at FF, 3,470 bank port bits over budget. The
 banks' clock pins arrive at 383 to 452 ps at SS and the top's own registers
 spread over 177 ps (top-32: 387 to 430 ps and 124 ps).
 
-Not run on top-33: ``make scan-sim`` (last run on top-31, whose registers
-and chains are the same). ``make targets`` passed 13 of 13 (SLVT 20.8% of
-the top's cells, 23.9% of the store's).
+``make scan-sim`` passed (8 chains, 44,806 flops, 153 s) and ``make
+targets`` passed 13 of 13 (SLVT 20.8% of the top's cells, 23.9% of the
+store's). The top's hand-off views were built from top-33 with ``make
+handoff-top`` (build/handoff/ncs_top).

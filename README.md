@@ -37,7 +37,7 @@ includes an SRAM path is an estimate.
 | SLVT share | at most 28% of cells | bank 24.9%, top 20.8%, store 23.9% (`make targets`) | runs bank-16, top-33 |
 | static IR drop, bank | 1% of the 3% | 0.27% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off |
 | static IR drop, top | 2% of the 3% | 3.52% on VDD, 3.17% on VSS (sign-off, workload power, the macros at the specification's figures, so an estimate); top-32 with the previous grid: 6.48%. Not met. | run top-33 |
-| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS) | runs bank-16, top-26 |
+| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS) | runs bank-16, top-33 |
 | control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
 | top cells | about 16,000 of its own (estimate) | 19,740 synthesized; 38,177 routed in top-33 as the flow counts them (taps left out), with the repair stage's buffers | runs top-26, top-33 |
@@ -92,9 +92,9 @@ Closed:
   check is in signoff/pending with its figure. The top's figures are in
   runs/signoff.csv. The same whole run on top-32 (top-31's routes with the
   ECO) is in its record.
-- The project's own checks on the routed top: `make flat-timing` (FAIL,
-  figures above and in signoff/pending), `make targets` (PASS, 13 of 13) on
-  top-33, `make scan-sim` on top-31; the top's half of `make handoff` on
+- The project's own checks on the routed top-33: `make flat-timing` (FAIL,
+  figures above and in signoff/pending), `make targets` (PASS, 13 of 13),
+  `make scan-sim` (PASS, 8 chains, 44,806 flops); the top's half of `make handoff` on
   top-33 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in
   build/handoff/ncs_top), each view of a top that misses timing.
 - Shift-mode constraints: the reset inputs are bounded from the pin and
