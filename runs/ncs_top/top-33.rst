@@ -93,11 +93,14 @@ it left -14.7 ps, here -47.6 ps.
 
 The worst path after the ECO (-44.6 ps) is a scan shift step from a return
 station register to the tile-edge unit, between two gated branches whose
-clocks arrive 138 ps apart, and the ECO had swapped its launching register
-to SLVT for setup. The ECO's hold check only keeps the worst hold slack
-from falling below its value before the swaps, so swaps can make other hold
-paths worse down to that value. Its hold swaps (303 cells) took the worst
-from -51.9 to -44.6 ps.
+clocks arrive 138 ps apart; its launching register was made SLVT by the repair before routing,
+setup repair. The ECO's hold swaps (303 cells) took the worst from -51.9 to
+-44.6 ps. Its check on setup swaps only keeps the worst hold slack from
+falling below its value before the swaps, so a swap could make another hold
+path worse down to that value. A probe with a stricter rule (a swap goes
+back when any hold miss on its path gets worse or is new) undid 109 swaps
+and gave the same setup and hold figures (-367.4 and -44.6 ps); it was not
+taken into the flow.
 
 Sign-off
 --------
