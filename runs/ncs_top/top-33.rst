@@ -93,8 +93,8 @@ it left -14.7 ps, here -47.6 ps.
 
 The worst path after the ECO (-44.6 ps) is a scan shift step from a return
 station register to the tile-edge unit, between two gated branches whose
-clocks arrive 138 ps apart; its launching register was made SLVT by the repair before routing,
-setup repair. The ECO's hold swaps (303 cells) took the worst from -51.9 to
+clocks arrive 138 ps apart. Its launching register was made SLVT by the
+repair before routing, not by the ECO. The ECO's hold swaps (303 cells) took the worst from -51.9 to
 -44.6 ps. Its check on setup swaps only keeps the worst hold slack from
 falling below its value before the swaps, so a swap could make another hold
 path worse down to that value. A probe with a stricter rule (a swap goes
