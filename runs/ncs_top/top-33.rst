@@ -102,6 +102,15 @@ back when any hold miss on its path gets worse or is new) undid 109 swaps
 and gave the same setup and hold figures (-367.4 and -44.6 ps); it was not
 taken into the flow.
 
+The clock's spread grew although the tree is top-31's. The routed lengths
+of its trunk nets changed with the routes around them (top-32 -> top-33):
+``clk_trunk_3_5_net`` 309.5 -> 392.9 um, ``clk_trunk_1_0_half_net`` 192.8
+-> 224.8 um, ``clk_trunk_root_net`` 270.9 -> 283.8 um, and some leaf nets
+by 20 to 35 um, while the clock's wire in all stayed at 20.9 mm. The tree
+is balanced on estimated wires at the clock stage, so every detour of a
+trunk branch in routing becomes skew. The trunk needs routes of its own
+before the signal nets, or a balance step after the global route.
+
 Sign-off
 --------
 

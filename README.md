@@ -116,7 +116,10 @@ Open:
   hold rule in the ECO that allows no new hold miss.
 - Top clock. After routing the top's registers spread over 177 ps at SS and
   the tile ports' skid registers arrive 89 ps after the mean (port skew
-  limit 0.047 ns); a leaf net 89 um wide has a 123 ps clock slew at TT.
+  limit 0.047 ns); a leaf net 89 um wide has a 123 ps clock slew at TT. The
+  trunk is balanced on estimated wires, and its routed branches change with
+  the routes around them (one grew from 309 to 393 um between top-32 and
+  top-33). Next: trunk routes of their own before the signal nets.
 - Supply grid. The drop is 3.52% against 2%, at the top rows of the
   channels between the banks and at the banks' own pin nodes. drc fails
   M7.W.3 at the stacks' 192 nm M7 pads (six columns of cuts); limiting the
