@@ -144,11 +144,14 @@ the top's 18 figures to runs/signoff.csv, and the row was removed.
 
 The grid took the drop from 6.48% to 3.52%, as the analysis above
 predicted, with the worst now at the channels' top rows (559.8, 126.6 um).
-M6.W.2 is gone, and a new rule fails instead: with at most six columns of
-cuts as well as six rows, the stacks' M7 pads are 192 nm wide, an even
-multiple of M7's 32 nm minimum (M7.W.3). Limiting the rows alone keeps the
-M6 pads short and leaves the M7 pads 214 nm wide, as in top-31; that is the
-next grid change, not yet run.
+M6.W.2 is gone, and a new rule fails instead (M7.W.3): the stacks' M7 pads
+are 192 nm wide, an even multiple of M7's 32 nm minimum, and now that they
+are shorter than 641 nm the deck measures that width. The pads were
+192 nm wide in top-31 too, but 1.55 um tall. Limiting the rows alone leaves
+them 192 nm wide (floorplan probe). With 0.312 um M5 straps instead of
+0.216 um the floorplan probe gave 272 nm M7 pads, which the rule allows, and
+M6 pads of the same 0.432 and 0.454 um; that is the next grid change, not
+yet run to GDS.
 
 Flat timing (``make flat-timing`` on top-33): functional setup -380.9 ps at
 SS and -107.5 ps at FF, hold -51.9 ps at FF (680 endpoints), shift-mode

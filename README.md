@@ -122,8 +122,10 @@ Open:
   top-33). Next: trunk routes of their own before the signal nets.
 - Supply grid. The drop is 3.52% against 2%, at the top rows of the
   channels between the banks and at the banks' own pin nodes. drc fails
-  M7.W.3 at the stacks' 192 nm M7 pads (six columns of cuts); limiting the
-  rows alone is the next grid change, not yet run.
+  M7.W.3 at the stacks' 192 nm M7 pads, which are now short enough for the
+  deck to measure their width. With 0.312 um M5 straps a floorplan probe
+  gave 272 nm pads, which the rule allows; that is the next grid change,
+  not yet run to GDS.
 - Routing. 335 router markers and 69 shorts where every bus meets the
   banks' north edge in the middle of the strip (x 400 to 600 um).
 - Top sign-off: SIGNOFF FAIL, the store as a whole is not signed off.
