@@ -40,8 +40,8 @@ includes an SRAM path is an estimate.
 | scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS) | runs bank-16, top-33 |
 | control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,351 routed, at depth 6 | run bank-16 |
-| top cells | about 16,000 of its own (estimate) | 19,740 synthesized; 38,177 routed in top-33 as the flow counts them (taps left out), with the repair stage's buffers | runs top-26, top-33 |
-| mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit 212bcd4 |
+| top cells | about 16,000 of its own (estimate) | 19,740 synthesized; 38,175 routed in top-33 by its final report (taps and fillers left out), with the repair stages' buffers | runs top-26, top-33 |
+| mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; mutants passed again in the whole top runs of top-32 and top-33 | `signoff run --only mutants`, commit 212bcd4; runs top-32, top-33 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage`, commit 212bcd4 |
 
 The runs are listed in runs/runs.csv with the commit that each started from;
