@@ -505,7 +505,7 @@ straps of top-31.
 
 The band has two pairs. One stands in its top rows over the tile ports, and
 one over the band's row of bump sites, so that the bump current reaches M8
-without climbing an M9 strap and the band's M5 straps (0.216 um wide) carry
+without climbing an M9 strap and the band's M5 straps (0.312 um wide) carry
 their current at most 8 um. With one pair at the top, a drop analysis of
 top-31 gave 43.8 mV at the band's south rows. The banks' grid has no halo on
 their north side, since with one the band's M5 straps stopped a row short of

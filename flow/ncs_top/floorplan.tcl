@@ -281,7 +281,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 10.8 -offset 1.0
+# The straps are 0.312 um wide, so that the M7 pads of the stacks on them are
+# 272 nm wide: at 0.216 um they were 192 nm, an even multiple of M7's 32 nm
+# minimum, which M7.W.3 forbids in pads shorter than 641 nm (552 markers,
+# top-33).
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 10.8 -offset 1.0
 
 # M8 pairs stand 10 um apart over the banks, the last one 14 um short of
 # their north edge. The stacked vias of a pair at that edge stood among the

@@ -150,8 +150,8 @@ are shorter than 641 nm the deck measures that width. The pads were
 192 nm wide in top-31 too, but 1.55 um tall. Limiting the rows alone leaves
 them 192 nm wide (floorplan probe). With 0.312 um M5 straps instead of
 0.216 um the floorplan probe gave 272 nm M7 pads, which the rule allows, and
-M6 pads of the same 0.432 and 0.454 um; that is the next grid change, not
-yet run to GDS.
+M6 pads of the same 0.432 and 0.454 um; run top-34 took that change to the
+second global route.
 
 Flat timing (``make flat-timing`` on top-33): functional setup -380.9 ps at
 SS and -107.5 ps at FF, hold -51.9 ps at FF (680 endpoints), shift-mode

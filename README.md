@@ -67,8 +67,10 @@ M9 straps with M8 pairs every 10 um over the banks and a second pair over
 the band's bump row, stacks with at most six rows of cuts, and stage 5_5, an
 ECO on the routed database that swaps thresholds, which needs no new
 routes. Commit 3f6c545 then corrected the shift-mode SDC, which the flow
-does not read. Later commits change records and documents only. Figures of
-earlier runs are named as such.
+does not read. The last flow change, 0.312 um M5 straps against M7.W.3
+(the commit that adds runs/ncs_top/top-34.rst), ran only to the second
+global route (top-34); other later commits change records and documents
+only. Figures of earlier runs are named as such.
 
 Closed:
 
@@ -123,9 +125,10 @@ Open:
 - Supply grid. The drop is 3.52% against 2%, at the top rows of the
   channels between the banks and at the banks' own pin nodes. drc fails
   M7.W.3 at the stacks' 192 nm M7 pads, which are now short enough for the
-  deck to measure their width. With 0.312 um M5 straps a floorplan probe
-  gave 272 nm pads, which the rule allows; that is the next grid change,
-  not yet run to GDS.
+  deck to measure their width. The flow now has 0.312 um M5 straps, whose
+  pads are 272 nm wide, which the rule allows; run top-34 took it to the
+  second global route only (overflow 464, setup -478.7 ps, hold -52.7 ps
+  there), not yet to GDS.
 - Routing. 335 router markers and 69 shorts where every bus meets the
   banks' north edge in the middle of the strip (x 400 to 600 um).
 - Top sign-off: SIGNOFF FAIL, the store as a whole is not signed off.
