@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/lib/reports.tcl
 source $::env(FLOW_DIR)/ncs_top/checks.tcl
 source $::env(FLOW_DIR)/ncs_top/reports.tcl
 source $::env(FLOW_DIR)/ncs_top/setup.tcl
+source $::env(FLOW_DIR)/ncs_top/clock_balance.tcl
+source $::env(FLOW_DIR)/ncs_top/clock_trim.tcl
 set out $::env(BLOCK_BUILD)
 set views $::env(VIEW_DIR)
 set reports $out/reports
@@ -68,6 +70,18 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# CLOCK TRIM
+# The clock branches are brought together on the extracted routes first, so
+# that the swaps below see the final clocks (clock_trim.tcl). The tolerance
+# is in ps about the median branch.
+set clock_trim_tolerance 5.0
+set trimmed [trim_clock $reports/5_5_clock.trim $clock_trim_tolerance [expr {$slvt_cap - $slvt}]]
+foreach swap $trimmed {
+  if {[string match *_SL [lindex $swap 2]]} { incr slvt }
+  if {[string match *_SL [lindex $swap 1]]} { incr slvt -1 }
+}
+puts "eco: [exec tail -1 $reports/5_5_clock.trim]"
 
 set eco_rounds 6
 set eco_paths 3000                      ;# failing endpoints a round
