@@ -16,7 +16,10 @@ set block [ord::get_db_block]
 set swaps [open $out/5_5_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
-  lassign $line name master_name
+  # Names keep their escaped brackets, so the line is not read as a list
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+    error "eco: cannot read $line"
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
