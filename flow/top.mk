@@ -110,7 +110,7 @@ top-route: top-grt-again
 # The ECO on the routed database swaps thresholds only.
 top-eco: top-route
 	@$(flow_stage) $(top_dir) 5_5_eco $(top_dir)/5_5_eco.odb "$(top_settings)" \
-	  $(top_dir)/5_route.odb $(bank_views) flow/ncs_top/eco_swap.tcl flow/ncs_top/eco_apply.tcl flow/ncs_top/clock_trim.tcl \
+	  $(top_dir)/5_route.odb $(bank_views) flow/ncs_top/eco_swap.tcl flow/ncs_top/eco_apply.tcl flow/ncs_top/clock_trim.tcl flow/ncs_top/net_names.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
 	  env $(top_env) sh -c "$(top_openroad) flow/ncs_top/eco_swap.tcl && $(top_openroad) flow/ncs_top/eco_apply.tcl"
 

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/ncs_top/setup.tcl
+source $::env(FLOW_DIR)/ncs_top/net_names.tcl
 set out $::env(BLOCK_BUILD)
 set views $::env(VIEW_DIR)
 
@@ -33,5 +34,6 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 puts "eco: $count threshold swaps applied"
 
+puts "eco: [rename_instance_named_nets] nets renamed apart from instances"
 check_legal
 write_db $out/5_5_eco.odb

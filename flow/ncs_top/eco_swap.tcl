@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/ncs_top/reports.tcl
 source $::env(FLOW_DIR)/ncs_top/setup.tcl
 source $::env(FLOW_DIR)/ncs_top/clock_balance.tcl
 source $::env(FLOW_DIR)/ncs_top/clock_trim.tcl
+source $::env(FLOW_DIR)/ncs_top/net_names.tcl
 set out $::env(BLOCK_BUILD)
 set views $::env(VIEW_DIR)
 set reports $out/reports
@@ -28,6 +29,7 @@ set_platform_rc
 set_dont_use $repair_dont_use
 
 # PARASITICS
+puts "eco: [rename_instance_named_nets] nets renamed apart from instances"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_5_eco.spef
