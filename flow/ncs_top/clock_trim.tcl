@@ -19,6 +19,17 @@
 # than the tolerance and the worst setup and hold slacks stay where they
 # were (or at zero). Each cell moves once at most.
 
+# The request lanes' repeaters are do-not-touch, so that repair leaves their
+# places and sizes alone. A threshold swap keeps both, so the mark is lifted
+# for the swap only.
+proc swap_cell {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  set fixed [$inst isDoNotTouch]
+  if {$fixed} { $inst setDoNotTouch 0 }
+  replace_cell $name $master
+  if {$fixed} { $inst setDoNotTouch 1 }
+}
+
 # Same master one threshold slower or faster, or "" where none exists
 proc threshold_neighbour {name direction} {
   if {$direction eq "slower"} {
@@ -178,7 +189,7 @@ proc trim_clock {report tolerance slvt_room} {
     if {[string match *_SL $new]} {
       if {$slvt_room < 1} continue
     }
-    replace_cell $cell $new
+    swap_cell $cell $new
     set trial [trim_arrivals $branches]
     set early {}
     foreach index [dict get $below $cell] {
@@ -187,7 +198,7 @@ proc trim_clock {report tolerance slvt_room} {
     if {($direction eq "slower" && [tcl::mathfunc::min {*}$early] < -$tolerance) ||
         ($direction eq "faster" && [tcl::mathfunc::max {*}$early] > $tolerance) ||
         [trim_setup_slack] < $setup_floor || [trim_hold_slack] < $hold_floor} {
-      replace_cell $cell $old
+      swap_cell $cell $old
       continue
     }
     if {[string match *_SL $new]} { incr slvt_room -1 }

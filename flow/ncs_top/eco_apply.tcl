@@ -26,9 +26,13 @@ while {[gets $swaps line] >= 0} {
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco: cannot apply $line"
   }
+  # Do-not-touch lane repeaters keep their mark (eco_swap.tcl)
+  set fixed [$inst isDoNotTouch]
+  if {$fixed} { $inst setDoNotTouch 0 }
   if {![$inst swapMaster $master]} {
     error "eco: swap refused for $line"
   }
+  if {$fixed} { $inst setDoNotTouch 1 }
   incr count
 }
 close $swaps

@@ -117,7 +117,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       incr slvt
     }
     lappend round_swaps [list $name [[$inst getMaster] getName] $target]
-    replace_cell $name $target
+    swap_cell $name $target
   }
   if {[llength $round_swaps] == 0} break
 
@@ -136,7 +136,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set names [lsort -unique $names]
     foreach swap $round_swaps {
       if {[lindex $swap 0] in $names} {
-        replace_cell [lindex $swap 0] [lindex $swap 1]
+        swap_cell [lindex $swap 0] [lindex $swap 1]
         if {[string match *_SL [lindex $swap 2]]} { incr slvt -1 }
         incr undone
       }
@@ -197,7 +197,7 @@ for {set round 1} {$round <= $eco_rounds && [hold_slack] < 0.0} {incr round} {
     set target [slower_master [[$inst getMaster] getName]]
     if {$target eq "" || [$db findMaster $target] eq "NULL"} continue
     lappend round_swaps [list $name [[$inst getMaster] getName] $target]
-    replace_cell $name $target
+    swap_cell $name $target
     if {[string match *_SL [lindex $round_swaps end 1]]} { incr slvt -1 }
   }
   if {[llength $round_swaps] == 0} break
@@ -218,7 +218,7 @@ for {set round 1} {$round <= $eco_rounds && [hold_slack] < 0.0} {incr round} {
     set kept {}
     foreach swap $round_swaps {
       if {[lindex $swap 0] in $names} {
-        replace_cell [lindex $swap 0] [lindex $swap 1]
+        swap_cell [lindex $swap 0] [lindex $swap 1]
         incr undone
       } else {
         lappend kept $swap
