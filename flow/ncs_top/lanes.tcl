@@ -127,7 +127,8 @@ proc lane_repeater {block master name rows_name y middle input_net loads} {
   upvar $rows_name rows
   lassign [lane_site rows $y [$master getWidth] $middle] x row
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # Not the repeater's own name: SPEF readers confuse the two (net_names.tcl)
+  set net [odb::dbNet_create $block ${name}_net]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
