@@ -149,7 +149,7 @@ proc lane_repeater {block master name rows_name y middle input_net loads} {
   return $inst
 }
 
-proc plan_request_lanes {repeater_cell halo report_file} {
+proc plan_request_lanes {repeater_cell halo drop_length report_file} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $repeater_cell]
   if {$master eq "NULL"} {
@@ -216,6 +216,8 @@ proc plan_request_lanes {repeater_cell halo report_file} {
   set track_count [llength $heights]
 
   set repeaters 0
+  set drops 0
+  set drop_limit [ord::microns_to_dbu $drop_length]
   set per_channel [lrepeat [expr {$bank_count - 1}] 0]
   set index 0
   foreach entry $order {
@@ -240,6 +242,7 @@ proc plan_request_lanes {repeater_cell halo report_file} {
 
     # West chain: the repeater in channel k drives bank k's pin and the
     # repeater in channel k-1, built from the far end back to the centre.
+    set firsts {}
     if {[llength $west] > 0} {
       set next {}
       for {set k [lindex $west 0]} {$k <= $start} {incr k} {
@@ -252,6 +255,7 @@ proc plan_request_lanes {repeater_cell halo report_file} {
         incr repeaters
         set next [list [$inst findITerm A]]
       }
+      lappend firsts [$inst findITerm A]
     }
 
     # East chain: the repeater in channel k drives bank k+1's pin and the
@@ -268,6 +272,23 @@ proc plan_request_lanes {repeater_cell halo report_file} {
         incr repeaters
         set next [list [$inst findITerm A]]
       }
+      lappend firsts [$inst findITerm A]
+    }
+
+    # A lane deep under the band gets a drop repeater in its first channel's
+    # top rows, under the request station, which drives the drop to both
+    # chains. Without it the station's flop drove up to 115 um down the
+    # channel into two repeaters: 795 pins over the slew limit at SS on
+    # top-37, 211 of them the first repeaters of ports 1 and 2, whose lanes
+    # lie lowest (545 ps at worst).
+    if {[$bank_box yMax] - $y > $drop_limit} {
+      set rows [lindex $channel_rows $start]
+      lane_repeater $block $master lane_${base}_d rows [expr {[$bank_box yMax] - $halo_dbu}] \
+        [lindex $channel_middle $start] $net $firsts
+      lset channel_rows $start $rows
+      lset per_channel $start [expr {[lindex $per_channel $start] + 1}]
+      incr repeaters
+      incr drops
     }
   }
 
@@ -290,7 +311,8 @@ proc plan_request_lanes {repeater_cell halo report_file} {
   set out [open $report_file w]
   puts $out [format "%d request nets on %d of %d clear M6 tracks, y %.3f to %.3f um" \
     $lane_count $lane_count $track_count [lane_microns [lindex $heights end]] [lane_microns [lindex $heights 0]]]
-  puts $out [format "%d repeaters (%s)" $repeaters $repeater_cell]
+  puts $out [format "%d repeaters (%s), %d of them drop repeaters for lanes more than %.1f um under the banks' top" \
+    $repeaters $repeater_cell $drops $drop_length]
   for {set k 0} {$k < $bank_count - 1} {incr k} {
     puts $out [format "channel %d: %d repeaters" $k [lindex $per_channel $k]]
   }

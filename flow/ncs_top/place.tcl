@@ -44,7 +44,7 @@ buffer_ports -inputs -outputs
 
 # REQUEST LANES
 source $::env(FLOW_DIR)/ncs_top/lanes.tcl
-plan_request_lanes $lane_repeater $halo $out/reports/3_place.lanes
+plan_request_lanes $lane_repeater $halo $lane_drop $out/reports/3_place.lanes
 # The placer's own timing repair stopped on scan_en's net (RSZ-2008, wire
 # step options empty, with the request lanes in place), so that net waits
 # for repair_design below.
