@@ -188,16 +188,14 @@ lappend region_report [region_line u_return_arbiter $count $box]
 # Conflict counters. Each bank's conflict output counts in the register
 # core, which the placer put at the west end, so bank 7's pulse crossed the
 # strip after the bank's own 426 ps to its pin: -93.4 ps at SS on top-37's
-# routes, its worst path. Each bank's counter flops stand in the band over
-# that bank instead, where the pulse arrives in a short wire; the clear and
-# the read then cross the strip from flops, with the whole cycle.
-for {set bank 0} {$bank < $partition_count} {incr bank} {
-  set middle [expr {[lindex $bank_x $bank] + $bank_width / 2}]
-  set box [list [expr {$middle - $counter_width / 2}] $station_top \
-    [expr {$middle + $counter_width / 2}] $request_bottom]
-  set count [unit_region conflict$bank $box "^u_reg_core\\.conflict_count\\\\?\\\[$bank\\\\?\\\]"]
-  lappend region_report [region_line "bank $bank conflict counter" $count $box]
-}
+# routes, its worst path. With each counter over its own bank (top-38) the
+# register read's select and data crossed the strip instead (-129.2 ps after
+# the second global route). The counters stand together west of the return
+# arbiter, within about 450 um of every bank and near the register block.
+set x1 [expr {$centre - $arbiter_width / 2}]
+set box [list [expr {$x1 - $counter_width}] $station_top $x1 $request_bottom]
+set count [unit_region conflict $box "^u_reg_core\\.conflict_count"]
+lappend region_report [region_line "conflict counters" $count $box]
 
 set x0 [expr {[lindex $bank_x 2] - $channel_width / 2 - $edge_reach}]
 set x1 [expr {[lindex $bank_x 6] - $channel_width / 2 + $edge_reach}]
