@@ -53,4 +53,6 @@ top-33,138229a,final (gds),25.8,-367.4,-122199.1,-44.6,465,335,6049.1,48177,ncs_
 top-34,865d4e8+,grt again (stopped after stage 5_3),25.8,-478.7,-167982.5,-52.7,464,,,,ncs_top/top-34.rst
 top-35,374352f+,grt (stopped after stage 5_1; bank-16's views),83.8,-699.4,-400607.7,-328.1,514,,4903.7,40972,ncs_top/top-35.rst
 top-36,5167f73 to 154046c,final (gds),86.8,-304.6,-63575.4,-15.5,119,1612,6031.1,48457,ncs_top/top-36.rst
-top-37,b503790,grt again (stopped after stage 5_3),86.5,-22.6,-156.1,5.0,0,,5334.6,,ncs_top/top-37.rst
+top-37,b503790 to 823af9f,final (gds),86.5,-93.4,-2785.4,2.7,0,11,5334.6,43431,ncs_top/top-37.rst
+top-38,9807b4a to 58a44a3,grt again (stopped after stage 5_3),83.1,-129.2,-1306.3,10.0,10,,5372.1,,ncs_top/top-38.rst
+top-39,92f4aa5,cts (stopped in stage 5_1; same counter regions as top-38),98.9,64.3,0.0,9.9,,,5300.3,,ncs_top/top-38.rst

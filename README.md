@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Routed top level](doc/images/ncs_top.png)
 
-*The routed top level's GDS (run top-36): the eight bank partitions in one
+*The routed top level's GDS (run top-37): the eight bank partitions in one
 row under the north band, with the buses on M6 and M7 over them. The same
 layout with its units and the share of M6 tracks that the global route gives
 the buses is doc/images/ncs_top_lanes.png, and 8 x 4 um of bank 3's pin row
@@ -30,19 +30,19 @@ includes an SRAM path is an estimate.
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit 0a36807 |
 | bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none pending; the bank rebuilt from an empty build folder (`make handoff-bank THREADS=8`) gave the same figures and passed again | `signoff run signoff/ncs_bank.toml`, run bank-18 (commit 025773a) and its rebuild on commit a218300 |
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +7.8 ps at SS, hold +9.8 ps at FF, both modes | bank sign-off, run bank-18 |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -304.6 ps, TNS -63.6 ns, hold -15.5 ps (flow, extracted, after the threshold ECO). Not met. The last whole sign-off (top-33, before the revised RTL): setup -0.367 ns at SS, hold -0.045 ns at FF; flat timing on top-33: setup -380.9 ps at SS, hold -51.9 ps at FF, 3,470 bank port bits over their budgets. Neither was run on top-36. | run top-36; sign-off and `make flat-timing` on run top-33 |
-| top clock tree | branches balanced to the banks' insertion delay | after the tree: spread 20.4 ps (top-36). On the second global route the banks' clock pins spread from 609.0 to 669.0 ps (193.1 ps over all branches, top-36). Routed and extracted on top-33: sign-off's port skew 0.089 ns against 0.047 ns. Not met after routing. | runs top-36, top-33 |
-| top sign-off | SIGNOFF PASS | not signed off. The last whole `signoff run signoff/ncs_top.toml` ran on top-33 (the RTL before the revised return path): 22 passed; slack, electrical (1,365 pins over the slew limit), clocks (port skew 0.089 ns), ir (3.52% drop), lvs (69 shorts), routing (335 markers) and drc open. Each open check is in signoff/pending with its figure. top-36 reached GDS, but its sign-off run was cut off and its databases are gone. | run top-33 |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -93.4 ps at SS (59 endpoints, TNS -2.79 ns: the conflict counters of banks 7 and 6, -93.4 and -14.4 ps, and three paths under 11 ps); hold met at every corner (+2.9 ps). Not met. Flat timing: setup -103.8 ps at SS on the same path, hold met, 1,403 bank port bits over their budgets | whole `signoff run signoff/ncs_top.toml` and `make flat-timing` on run top-37 (flow of commit 823af9f) |
+| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean | after the tree 20.4 ps; on the second global route 83.4 ps; after the ECO's threshold trim on the extracted routes 31.6 ps. Sign-off: port skew 0.0479 ns at FF (5 of 2,261 port registers over), met at SS and TT; clock slew over 60 ps at TT on 37 of 5,332 pins. Not met. | run top-37 |
+| top sign-off | SIGNOFF PASS | not signed off. The whole `signoff run signoff/ncs_top.toml` on top-37: 22 checks passed, drc passed; slack (-93.4 ps), clocks, electrical (795 pins over the slew limit at SS), ir (3.47%), lvs (4 shorts) and routing (11 markers) open, each in signoff/pending with its figure | run top-37 |
 | partition utilization | 54% | 53.9% at the floorplan, 57.0% routed | run bank-18 |
-| outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-26 to top-37 |
-| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`) | runs top-33, bank-16 |
-| SLVT share | at most 28% of cells | bank 24.7% (bank-18), top 18.7% (top-36, final report); `make targets` on bank-16 and top-33: store 23.9% | runs bank-18, top-36 |
+| outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-26 to top-40 |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | runs top-37, bank-18 |
+| SLVT share | at most 28% of cells | bank 24.7%, top 4.7%, store 20.2% (`make targets`) | runs bank-18, top-37 |
 | static IR drop, bank | 1% of the 3% | 0.263% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, run bank-18 |
-| static IR drop, top | 2% of the 3% | 3.52% on VDD, 3.17% on VSS (sign-off on top-33, workload power, the macros at the specification's figures, so an estimate). Not met, and not measured on top-36. | run top-33 |
-| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,806 flops (`make scan-sim`, PASS). Not run on top-36. | runs bank-16, top-33 |
+| static IR drop, top | 2% of the 3% | 3.47% on VDD, VSS within (sign-off on top-37, workload power, the macros at the specification's figures, so an estimate). Not met. | run top-37 |
+| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 5,301 to 5,883 flops each (`make scan-sim`, PASS) | runs bank-18, top-37 |
 | control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,530 routed, at depth 6 | run bank-18 |
-| top cells | about 16,000 of its own (estimate) | 18,764 synthesized (revised RTL); 38,457 in top-36's final database, taps and fillers left out, with about 9,300 repair buffers on the buses; 28,099 placed in top-37 with 5,348 planned request repeaters | runs top-36, top-37 |
+| top cells | about 16,000 of its own (estimate) | 18,756 synthesized; 33,431 in top-37's final database, taps and fillers left out, of which 5,348 planned request repeaters, 3,441 slew and long-wire buffers, 3,355 hold buffers and 1,164 clock cells | run top-37 |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants` on commit 0a36807 (top) and the bank sign-off of bank-18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (top 478 lines, 192 branches) | `signoff run --only coverage`, commit 0a36807; bank sign-off of bank-18 |
 
@@ -64,17 +64,17 @@ copy and measured, and were not taken (the plan, section "Request relays").
 
 ## Status
 
-The RTL is the revised return path of commit 374352f. The figures of the
-routed top come from run top-36 (the top flow of commits 5167f73 to 154046c,
-see runs/ncs_top/top-36.rst), on the bank signed off as bank-18. The
-machine that held top-36's databases was replaced before its whole sign-off
-finished, so the top's sign-off, flat timing, scan simulation and target
-figures are still those of top-33, on the RTL before the revision, and are
-named as such. The bank was rebuilt from an empty build folder on commit
-a218300 with the same figures and signed off again. Run top-37 (commit
-b503790) places the request buses on planned lanes; its figures come from
-placement and global routing only (runs/ncs_top/top-37.rst). Later commits
-change records and documents only.
+The RTL is the revised return path of commit 374352f. The machine was
+replaced again, and both levels were rebuilt from an empty build folder: the
+bank (`make handoff-bank THREADS=8`) gave bank-18's figures again and
+SIGNOFF PASS again. The figures of the routed top come from run top-37: the
+flow of commit b503790 to the second global route and the detailed route,
+and the ECO and final stages of commit 823af9f (runs/ncs_top/top-37.rst).
+Its whole `signoff run signoff/ncs_top.toml`, `make flat-timing`,
+`make scan-sim` and `make targets` ran on those databases. Later commits
+change the floorplan, the clock tree and the request lanes for runs top-38
+to top-40, which were judged at placement and global routing only, and
+records and documents.
 
 Closed:
 
@@ -91,50 +91,50 @@ Closed:
   back to back (R10). Mutants (30 of 30, 20 of 20) and coverage (100%) pass
   at both levels.
 - Bank budgets from the bank's own measured port paths
-  (`make bank-port-paths`, scripts/budgets.py), with the rest of each cycle
-  given to the top and the output `-min` budgets of the right sign
-  (doc/bank_budgets.rst); the bank's pins over its whole north edge.
-- The bank signed off on them: SIGNOFF PASS in one whole run on bank-18,
-  repeated on the rebuild from an empty build folder, whose hand-off views
-  (`make handoff-bank`) came out with it.
-- Top floorplan for the revised RTL: request stations at the port centres,
-  port return stations at their ports and at the strip centre, escape rows
-  over the banks' pins, no horizontal detours through the south margin;
-  reports of the hops end to end (R8), of the nets across the centre and
-  quarter cuts (R9) and of the cells added after synthesis by kind.
-- Request lanes (top-37): every request net on an M6 track of its own
-  between the M8 supply pairs, with one repeater in each channel at the
-  lane's height, placed by script before global placement and left alone by
-  repair.
+  (`make bank-port-paths`, scripts/budgets.py), with the output `-min`
+  budgets of the right sign (doc/bank_budgets.rst); the bank's pins over its
+  whole north edge. The bank signed off on them: SIGNOFF PASS, repeated on
+  each rebuild from an empty build folder.
+- Top floorplan for the revised RTL and request lanes: every request net on
+  an M6 track of its own between the M8 pairs, repeated in every channel.
+  top-37 routed with no global-route overflow and 11 router markers
+  (top-36: 1,612); setup -93.4 ps and hold met at sign-off (top-33: -367 ps
+  and -44.6 ps); lvs 4 shorts (69); drc passed.
+- Clock trim on the routed database (ECO stage): clock cells one threshold
+  slower or faster toward the median branch; top-37's branches 52.5 -> 31.6
+  ps apart, and sign-off's port skew from 0.089 ns (top-33) to 0.0479 ns.
+- The ECO's own faults found on top-37: escaped names in the swap list,
+  lane nets named like their repeaters (their inputs were read from SPEF
+  without parasitics), and do-not-touch lane repeaters refused by the swap.
+- doc/pin_order.rst generated from the routed top (`make pin-order`).
 - CI runs coverage and the four-state reset simulation; green in a clean
   clone with an empty HOME.
 
 Open:
 
-- Top timing. top-36 ended at -304.6 ps at SS after its ECO, on the request
-  buses to the far banks, whose repeaters had followed the router's lanes
-  into the channels. top-37 places those repeaters on planned lanes: no
-  overflow, and setup -22.6 ps and hold +5.0 ps after the second global
-  route (top-36: overflow 119, -330.5 ps). Next: its detailed route, ECO,
-  GDS and whole sign-off. The relays held in reserve would
-  miss the sustained workload at depth 4 (2.750 or 3.159 against 3.2
-  accesses per cycle), so the hop must be met by its bus plan.
-- Top clock. On top-36's second global route the clock branches spread
-  193 ps, against 20 ps on the tree's estimates, and the root branch took
-  153 ps against 21 ps estimated. Next: the trunk routed before the signal
-  nets and rebalanced in a session of its own.
-- Routing. top-36's detailed route was started against the rule (overflow
-  119, setup -330.5 ps) and left 1,612 markers.
-- Top sign-off: the store as a whole is not signed off. Each open check is
-  in signoff/pending with its figure, all from top-33, since no whole
-  sign-off of the revised RTL has finished. Flat timing, the scan simulation
-  and `make targets` have not been run on the revised RTL's routed top.
+- Top timing: setup -93.4 ps at SS, bank 7's conflict pulse to its counter
+  at the west end. Counters over their banks (top-38) moved the miss to the
+  register read (-129.2 ps after the second global route); run top-40 keeps
+  them together west of the return arbiter and was started at placement.
+- Electrical: 795 pins over the slew limit at SS, 211 of them the first lane
+  repeaters of ports 1 and 2 (drop repeaters, commit 92f4aa5, in top-40).
+- Clock: port skew 0.0479 ns against 0.0472 ns at FF, and clock slew over
+  60 ps at TT on 37 pins (channel registers on the band's leaf nets). The
+  channel buffers of commit 58a44a3 raised the tree's spread after balance
+  (41.9 ps against 20.4, top-38), to be judged on top-40's routes.
+- IR drop 3.47% against 2%: the grid is still that of top-33's analysis.
+- Routing 11 markers and lvs 4 shorts over the stations' rows.
+- Flat timing: the same setup miss, and 1,403 bank port bits over budgets
+  that leave the top less of the cycle than the request lanes take; the
+  budgets are to be derived again from the lanes.
+- The top is not signed off, so the store as a whole is not signed off. Each
+  open check is in signoff/pending with its figure.
 - The locked planned sizes (26,000 cells for the bank, 32,000 for the top)
   are above the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
 - Hand-off and release 1.0: `make handoff-bank` runs from an empty build
-  folder; `make handoff-top`, the top's pin order from a routed revised top
-  and `make signoff` from a clean checkout are not done.
+  folder; `make handoff-top` and `make signoff` from a clean checkout wait
+  for the top's sign-off.
 
 ## Use
 
