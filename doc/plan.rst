@@ -504,6 +504,13 @@ port and repair buffers and the OR of each port's two stations.
      - between the station rows and the request stations
      - 60 um at the strip centre
      - ``u_return_arbiter``
+   * - conflict counters
+     - as the return arbiter
+     - 60 um west of the arbiter
+     - the flops of the register core's eight conflict counters, within about
+       450 um of every bank and near the register block (from run top-40;
+       at the west end, bank 7's pulse missed setup by 93.4 ps in top-37, and
+       over their own banks the register read missed by 129.2 ps in top-38)
    * - near port return station
      - 10, just above the escape rows
      - 60 um at the port centre
@@ -611,7 +618,16 @@ placement on free sites of the channel rows, marks them and their nets
 do-not-touch, and keeps them FIRM, so that neither placement nor repair on
 the global routes can move a repeater off its lane. Placed, the stage costs
 about 65 ps, and the slowest hop (port 2 to bank 0) had 105 ps of slack in
-run top-37.
+run top-37. Routed and extracted in top-37, the hops to the far banks
+missed by up to 30 ps until the ECO took 120 lane repeaters to SLVT.
+
+A lane more than 60 um below the banks' top also gets a drop repeater in
+its first channel's top rows, under the request station, which drives the
+drop to both chains (from run top-39, 335 lanes, nearly all of ports 1 and
+2). Without it the station's flop drove up to 115 um down the channel into
+two repeaters, 545 ps of slew at SS in top-37. The lane nets are named apart
+from their repeaters, because the SPEF reader leaves an instance's pins
+without parasitics where a net has the instance's name.
 
 Clocking
 --------
@@ -628,6 +644,20 @@ own, so the flow then measures every branch from the tap to its registers'
 mean arrival and puts delay buffers in front of the faster branches until all
 match the slowest. A bank counts as a branch with its own insertion delay
 (about 110 ps at SS), so that the hops between band and bank see little skew.
+Registers beside the banks, in a channel or at an end of the strip, get a
+local buffer of their own among them, and every local buffer below the band
+hangs on a feed buffer beside its tap, off the tap's own net (from run
+top-38: in top-37 one leaf net of the band's tree ran 129 um down a channel,
+168 ps of clock slew at TT against 60).
+
+The routes lengthen some branches: in top-37 they spread 83.4 ps after the
+second global route against 20.4 ps after the tree. Delay buffers made on
+the routes upset the estimator, so the ECO stage trims the branches on the
+extracted routes by thresholds alone: from the trunk down, a clock cell
+whose branches are all early goes one threshold slower, one whose branches
+are all late one faster, as long as worst setup and hold stay where they
+were (52.5 to 31.6 ps in top-37, and sign-off's port skew 0.0479 ns).
+
 ``reg_clk`` enters at the west edge and clocks only the register block there.
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 
