@@ -508,9 +508,10 @@ port and repair buffers and the OR of each port's two stations.
      - as the return arbiter
      - 60 um west of the arbiter
      - the flops of the register core's eight conflict counters, within about
-       450 um of every bank and near the register block (from run top-40;
-       at the west end, bank 7's pulse missed setup by 93.4 ps in top-37, and
-       over their own banks the register read missed by 129.2 ps in top-38)
+       450 um of every bank and near the register block (run top-40; at the
+       west end, bank 7's pulse missed setup by 93.4 ps in top-37, over their
+       own banks the register read missed by 129.2 ps in top-38, and here
+       bank 6's pulse still missed by 57.4 ps on the global routes)
    * - near port return station
      - 10, just above the escape rows
      - 60 um at the port centre

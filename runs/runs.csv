@@ -56,3 +56,4 @@ top-36,5167f73 to 154046c,final (gds),86.8,-304.6,-63575.4,-15.5,119,1612,6031.1
 top-37,b503790 to 823af9f,final (gds),86.5,-93.4,-2785.4,2.7,0,11,5334.6,43431,ncs_top/top-37.rst
 top-38,9807b4a to 58a44a3,grt again (stopped after stage 5_3),83.1,-129.2,-1306.3,10.0,10,,5372.1,,ncs_top/top-38.rst
 top-39,92f4aa5,cts (stopped in stage 5_1; same counter regions as top-38),98.9,64.3,0.0,9.9,,,5300.3,,ncs_top/top-38.rst
+top-40,4c29f51,grt again (stopped after stage 5_3),89.2,-80.0,-659.6,9.4,34,,5484.0,,ncs_top/top-40.rst

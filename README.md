@@ -73,8 +73,9 @@ and the ECO and final stages of commit 823af9f (runs/ncs_top/top-37.rst).
 Its whole `signoff run signoff/ncs_top.toml`, `make flat-timing`,
 `make scan-sim` and `make targets` ran on those databases. Later commits
 change the floorplan, the clock tree and the request lanes for runs top-38
-to top-40, which were judged at placement and global routing only, and
-records and documents.
+to top-40, which were judged at placement and global routing only and not
+routed (runs/ncs_top/top-38.rst and top-40.rst), and records and documents.
+A build of the current main gives top-40, not top-37.
 
 Closed:
 
@@ -114,14 +115,18 @@ Open:
 
 - Top timing: setup -93.4 ps at SS, bank 7's conflict pulse to its counter
   at the west end. Counters over their banks (top-38) moved the miss to the
-  register read (-129.2 ps after the second global route); run top-40 keeps
-  them together west of the return arbiter and was started at placement.
+  register read (-129.2 ps after the second global route), and counters
+  together west of the return arbiter (top-40) still miss from bank 6
+  (-57.4 ps) with 34 overflow and -80.0 ps there, so neither was routed.
+  The conflict output leaves the bank 426 ps after its clock; it wants a
+  register at the top near the bank (an RTL change with this reason).
 - Electrical: 795 pins over the slew limit at SS, 211 of them the first lane
   repeaters of ports 1 and 2 (drop repeaters, commit 92f4aa5, in top-40).
 - Clock: port skew 0.0479 ns against 0.0472 ns at FF, and clock slew over
   60 ps at TT on 37 pins (channel registers on the band's leaf nets). The
-  channel buffers of commit 58a44a3 raised the tree's spread after balance
-  (41.9 ps against 20.4, top-38), to be judged on top-40's routes.
+  channel and feed buffers of commit 58a44a3 spread the routed branches
+  more (101.9 ps in top-40, 102.5 in top-38, against top-37's 83.4 ps);
+  top-37's tree with the ECO's trim stays the better one.
 - IR drop 3.47% against 2%: the grid is still that of top-33's analysis.
 - Routing 11 markers and lvs 4 shorts over the stations' rows.
 - Flat timing: the same setup miss, and 1,403 bank port bits over budgets
