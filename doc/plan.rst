@@ -788,25 +788,49 @@ positions in the strip, written by ``scripts/budgets.py``. A budget is the time
 that a path spends outside the bank, from the mean clock arrival at the
 bank's registers. The figures are listed in the bank port budgets note.
 
-The max budgets give the top what the bank does not need. For each port group
-the bank's own path, from its clock to an output pin or from an input pin to
-its registers, was measured at SS on the routed bank of run bank-16 by
-``flow/ncs_bank/port_paths.tcl``. The max budget is the 943.4 ps period less
-30 ps of uncertainty, that path and 10 ps for the bank's next layout.
-``scan_en`` is false-pathed in the bank, so its budget stays the top's own
-estimate: 85 ps from the launching register and 0.65 ps/um over the longest
-run, with 15 ps of skew.
+The max budgets give the top what the bank does not need. The bank is built
+on one budget for each group. For each group the bank's own path, from its
+clock to an output pin or from an input pin to its registers, was measured at
+SS on the routed bank of run bank-16. The group's max budget is the 943.4 ps
+period less 30 ps of uncertainty, that path and 10 ps for the bank's next
+layout.
 
-The min budgets come from the top's shortest paths at the FF corner, taken as
-half of their SS delay with the wire at 0.5 ps/um. An input's min budget is
-the launching register and its shortest wire, less 15 ps of skew, and never
-below zero. An output's is the shortest wire less the capturing register's 10
-ps hold and 15 ps of skew. That is negative for every output (about -22 to -25
-ps), so the bank must hold each output that long after the clock. Earlier
-budgets had this sign reversed.
+One budget for a whole group does not hold at the top. The far banks' request
+bits reach the bank up to 779 ps after its clock (top-43, flat timing), while
+the group's worst path inside the bank, through a queue's head register,
+needs about 308 ps. The bits that arrive late end at the bank's first
+register. The bank is therefore signed off on a budget for each port bit,
+taken from its routed layout. ``make bank-port-times`` times every port bit
+at SS and FF, each corner in a session of its own, against the group budgets,
+and writes the worst slack of each bit into ``flow/ncs_bank/port_times.txt``.
+A bit's max budget is its group's plus that slack, less 10 ps, rounded down to
+10 ps. The sign-off SDC ``constraints/bank_budgets_by_bit.sdc`` sets these
+delays over the group's on the same ports.
 
-The request group is the tight one. The bank needs 324.5 ps, which leaves
-578.9 ps for the broadcast hop against the top's own estimate of 576.3 ps for
-733 um of wire. bank-16 had its pins between its macro columns, so the paths
-are measured again, and the bank is closed again on these budgets, once it is
-built with its pins spread. That is not done yet.
+We tried building the bank on the per-bit budgets too (bank-19). With only
+the margin left on its short input paths, the hold repair after the tree
+could not add delay there, and on the global routes it found about 350
+endpoints within its margin and crowded the pin row until the global route
+failed (GRT-0232). The bank is therefore built on the group budgets, which
+leave it more of the cycle than every bit's sign-off budget except where the
+rounding takes up to 9 ps, and the per-bit budgets are measured again from
+every new bank layout.
+
+The min budgets stay the top's own estimate, from its shortest paths at the
+FF corner, taken as half of their SS delay with the wire at 0.5 ps/um. An
+input's min budget is the launching register and its shortest wire, less 15
+ps of skew. An output's is the shortest wire less the capturing register's 10
+ps hold and 15 ps of skew, which is negative (about -22 to -25 ps), so the
+bank must hold each output that long after the clock. The reset's is the
+exception. Its last stage stands right over the bank and reached the pin 6.3
+ps after the clock at FF on top-43, against the estimate's 39.9 ps, so its
+min budget is the earliest arrival that the bank's hold allows plus 25 ps
+(0 ps on bank-18). ``scan_en`` is false-pathed in the bank, and the scan ports
+follow the bank's own chain ends, so these keep the top's own estimate on both
+sides: 85 ps from the launching register and 0.65 ps/um over the longest run,
+with 15 ps of skew.
+
+On bank-18 the request bits' max budgets range from 570 to 780 ps, so the
+bank keeps between 133 and 343 ps of the cycle. The output budgets range from
+660 ps (credits) to 790 ps (response data). Against top-43's flat timing, 14
+bank port bits would miss them, against 966 for the group budgets.

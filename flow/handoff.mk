@@ -31,7 +31,8 @@ endef
 bank_final = $(BUILD)/ncs_bank/6_final
 bank_handoff = $(handoff_dir)/ncs_bank
 bank_handoff_view_dir = $(handoff_view_dir)/ncs_bank
-bank_handoff_sdc = ncs_bank_func.sdc ncs_bank_shift.sdc ncs_bank_ports.sdc ncs_bank_budgets.tcl ncs_common.tcl
+bank_handoff_sdc = ncs_bank_func.sdc ncs_bank_shift.sdc ncs_bank_ports.sdc ncs_bank_budgets.tcl ncs_common.tcl \
+  bank_budgets_by_bit.sdc bank_budgets_by_bit.tcl
 
 # The views come from a make of their own, because bank_view_db names the
 # latest database only as it stood when this make started.

@@ -17,15 +17,16 @@ flat-timing:
 	  --bank-db $(flat_bank_db) --bank-spef $(flat_bank_spef) --budgets $(flat_budgets) --out $(BUILD)/flat
 
 # BANK PORT PATHS
-# The bank's own time on each port group, at each corner in a session of its
-# own, for the budgets in scripts/budgets.py
-.PHONY: bank-port-paths
+# The bank's own time on every port bit, at each corner in a session of its
+# own, for the per-bit budgets of scripts/budgets.py
+.PHONY: bank-port-times
 
-bank-port-paths:
+bank-port-times:
 	@mkdir -p $(BUILD)/ncs_bank/reports
 	@for corner in slow fast; do \
 	  env FLOW_DIR=flow BLOCK_BUILD=$(BUILD)/ncs_bank BLOCK_RTL= THREADS=$(THREADS) CORNER=$$corner \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/ncs_bank/port_paths.tcl \
-	    > $(BUILD)/ncs_bank/reports/port_paths_$$corner.log 2>&1 || exit 1; \
-	  grep '^port_paths' $(BUILD)/ncs_bank/reports/port_paths_$$corner.log; \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/ncs_bank/port_bits.tcl \
+	    > $(BUILD)/ncs_bank/reports/port_bits_$$corner.log 2>&1 || exit 1; \
 	done
+	python3 scripts/budgets.py --measured $(BUILD)/ncs_bank/reports/port_bits_slow.log \
+	  $(BUILD)/ncs_bank/reports/port_bits_fast.log

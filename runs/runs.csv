@@ -62,3 +62,4 @@ top-42,207d6fc with dfd1ba1,route (stopped in the detailed router's second pass)
 top-43,4f46cfd to dfd1ba1,final (gds; partial sign-off),89.6,-75.1,-1367.0,1.5,0,4880,5860.6,36108,ncs_top/top-43.rst
 top-44,876819d,route (stopped after its second pass; 16292 markers),92.3,-54.1,-279.4,6.8,0,16292,5759.4,,ncs_top/top-44.rst
 top-45,891920f,final (gds; partial sign-off),92.3,-65.7,-1317.0,2.9,0,39,,,ncs_top/top-45.rst
+bank-19,0772331+,route (failed four times: GRT-0232 after the repair on the global routes; per-bit budgets kept for sign-off only),,,,,,,,,ncs_bank/bank-19.rst

@@ -12,7 +12,7 @@ ncs_bank,exceptions,2
 ncs_bank,hold_slack_ns,0.009837
 ncs_bank,period_ns,0.9434
 ncs_bank,power_mw,21.5413
-ncs_bank,setup_slack_ns,0.007758
+ncs_bank,setup_slack_ns,0.005276
 ncs_bank,synth_cells,12596
 ncs_bank,timed_endpoints,20938
 ncs_bank,wire_length_um,160550

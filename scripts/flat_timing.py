@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import hashlib
 import os
 import re
@@ -10,6 +9,8 @@ import time
 import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
+
+import budgets as budget_groups
 
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = {"SS": "slow", "FF": "fast"}
@@ -524,13 +525,19 @@ def slack_table(results, report):
     return failures
 
 
+def name_matches(pattern, name):
+    """Only * is special, as in the sign-off configuration, since port names hold brackets."""
+    return re.fullmatch(".*".join(map(re.escape, pattern.split("*"))), name) is not None
+
+
 def budget_of(port, direction, budgets):
-    """The tightest budget over every entry that names the port."""
+    """The port's group and the tightest budget over every entry that names it."""
     found = [entry for entry in budgets if entry[1] == direction
-             and any(fnmatch.fnmatchcase(port, name) for name in entry[0])]
+             and any(name_matches(name, port) for name in entry[0])]
     if not found:
         return None
-    label = ", ".join(found[0][0])
+    group = budget_groups.group_of(port)
+    label = ", ".join(budget_groups.PORT_NAMES[group]) if group else ", ".join(found[0][0])
     return label, max(entry[2] for entry in found), min(entry[3] for entry in found)
 
 
@@ -556,15 +563,17 @@ def budget_tables(results, budgets, report):
                 raise CheckError(f"{bank}/{port} ({direction}) has no budget in the budget file")
             label, least, most = budget
             key = (bank, label)
-            group = groups.setdefault(key, {"direction": direction, "least": least, "most": most,
-                                            "late": None, "early": None, "ports": set()})
+            group = groups.setdefault(key, {"direction": direction, "late": None, "early": None,
+                                            "ports": set()})
             group["ports"].add(port)
             states.setdefault(key, {}).setdefault(state, set()).add(f"{mode} {corner}")
             place = f"{port} {mode} {corner}"
-            if late is not None and (group["late"] is None or late > group["late"][0]):
-                group["late"] = (late, place)
-            if early is not None and (group["early"] is None or early < group["early"][0]):
-                group["early"] = (early, place)
+            # A group's bits can have budgets of their own: the row shows the
+            # bit that comes nearest its budget, with that budget.
+            if late is not None and (group["late"] is None or late - most > group["late"][0] - group["late"][2]):
+                group["late"] = (late, place, most)
+            if early is not None and (group["early"] is None or least - early > group["early"][2] - group["early"][0]):
+                group["early"] = (early, place, least)
             if late is not None and late > most:
                 violations.add((bank, port, "late"))
             if early is not None and early < least:
@@ -574,7 +583,8 @@ def budget_tables(results, budgets, report):
     report.append("An input's late and early figures are its latest and earliest arrival. An output's are the")
     report.append("output delays (-max, -min) that would give the bank the flat design's own limits at its pin.")
     report.append("Late must not exceed the budget's -max and early must not fall below its -min, in the")
-    report.append("functional mode at both corners.")
+    report.append("functional mode at both corners. Each row shows the bit of its group that comes nearest")
+    report.append("its own budget.")
     for bank in sorted({key[0] for key in groups}, key=lambda name: int(name[6:])):
         report.append("")
         report.append(bank)
@@ -598,11 +608,11 @@ def budget_tables(results, budgets, report):
                 status = "OVER" if over else "ok"
                 if "untimed" in state:
                     note = f"some bits untimed in {', '.join(sorted({run.split()[0] for run in state['untimed']}))}"
-            late_text = f"{late[0]:8.1f}" if late else f"{'-':>8s}"
-            early_text = f"{early[0]:8.1f}" if early else f"{'-':>8s}"
+            late_text = f"{late[0]:8.1f} {late[2]:7.1f}" if late else f"{'-':>8s} {'-':>7s}"
+            early_text = f"{early[0]:8.1f} {early[2]:7.1f}" if early else f"{'-':>8s} {'-':>7s}"
             report.append(
-                f"  {label:34s} {group['direction']:6s} {late_text} {group['most']:7.1f}"
-                f" {early_text} {group['least']:7.1f} {len(group['ports']):4d} {over:4d}  {status:8s}"
+                f"  {label:34s} {group['direction']:6s} {late_text}"
+                f" {early_text} {len(group['ports']):4d} {over:4d}  {status:8s}"
                 f" {late[1] if late else '-':26s} {early[1] if early else '-':26s} {note}".rstrip())
     report.append("")
     counted = {(bank, port) for bank, port, _ in violations}

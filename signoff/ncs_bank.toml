@@ -8,11 +8,11 @@ gds = "build/ncs_bank/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ncs_bank_func.sdc"]
+sdc = ["constraints/ncs_bank_func.sdc", "constraints/bank_budgets_by_bit.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ncs_bank_shift.sdc"]
+sdc = ["constraints/ncs_bank_shift.sdc", "constraints/bank_budgets_by_bit.sdc"]
 
 # Power over the sustained workload only, as the bench marks it
 [power]

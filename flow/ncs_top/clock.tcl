@@ -123,6 +123,10 @@ foreach iterm $sinks {
     }
   } else {
     set side [expr {[ord::dbu_to_microns $y] < $bank_bottom ? "south" : "north"}]
+    set unit [[$iterm getInst] getGroup]
+    if {$unit ne "NULL" && [string match bank_stage* [$unit getName]]} {
+      set side [$unit getName]
+    }
     dict lappend groups [list $index $side] $iterm
   }
 }
@@ -162,14 +166,23 @@ dict for {index iterms} $south_gates {
     $iterm connect [dict get $feed_nets $index]
   }
 }
+# Each bank's conflict stage and reset pipe get a local buffer of their own
+# in their region. On the band's local tree they shared leaf nets with
+# registers up to 88 um away (89.1 ps of clock slew at TT, top-45).
 dict for {group iterms} $groups {
   lassign $group index side
   lassign [lindex $level $index] x tap_net
   set name clk_local_${side}_$index
+  set local_x [expr {$x + $local_offset}]
   set y [expr {$side eq "north" ? $trunk_y : $south_y}]
+  if {[string match bank_stage* $side]} {
+    set area [lindex [[$block findRegion $side] getBoundaries] 0]
+    set local_x [ord::dbu_to_microns [expr {([$area xMin] + [$area xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$area yMin] + [$area yMax]) / 2}]]
+  }
   set inst [odb::dbInst_create $block $local_master $name]
-  dict set local_places $name [list [expr {$x + $local_offset}] $y]
-  $inst setLocation [ord::microns_to_dbu [expr {$x + $local_offset}]] [ord::microns_to_dbu $y]
+  dict set local_places $name [list $local_x $y]
+  $inst setLocation [ord::microns_to_dbu $local_x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   if {$side eq "south"} {
     [$inst findITerm A] connect [dict get $feed_nets $index]

@@ -66,6 +66,33 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# BANK OUTPUT BUFFERS
+# The bank's timing view is budgeted for 5 fF on each output. The credits,
+# the response's valid and port bits and the return reports run across the
+# strip, and driven straight from the pin they loaded it with up to 32 fF
+# (376 ps from u_bank0's clock to credit[3], top-45). Each gets a buffer just
+# above the escape rows over its pin.
+set block [ord::get_db_block]
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set above [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $halo + $escape_rows + 0.3}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isOutputSignal] || ![regexp $bank_output_buffered $pin]} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    set net [get_nets -of_objects [get_pins [$inst getName]/$pin]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    lassign [$iterm getAvgXY] found x
+    set net_option [expr {[llength $loads] > 1 ? [list -net $net] : {}}]
+    insert_buffer -buffer_cell $bank_output_buffer {*}$net_option -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] $above] \
+      -buffer_name bank_out_[incr output_buffers]
+  }
+}
+puts "place: $output_buffers bank output buffers"
+
 # REPAIR
 repair_design
 estimate_parasitics -placement

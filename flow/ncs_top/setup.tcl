@@ -64,6 +64,8 @@ set lane_repeater BUFx6f_ASAP7_75t_L    ;# one in every channel on each request 
 set lane_drop 120.0                     ;# um
 set slvt_limit 28.0                     ;# % of the cells, the specification's limit
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG* DHL* DLL* SDFL*}
+set bank_output_buffer BUFx4_ASAP7_75t_L
+set bank_output_buffered {^(credit|rsp_valid|rsp_port|ret_valid|ret_port0|ret_port1)(\[|$)}
 
 # CLOCK
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -204,7 +204,7 @@ netlist, and scripts/check_floorplan.py on the placed bank.
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing` | both levels flat in sta at SS and FF, with every bank copy's parasitics and budgets |
 | `make targets`, `make pin-order` | the targets that `signoff` does not measure; the pin order and budget documents |
-| `make bank-port-paths` | the routed bank's own time on each port group at SS and FF, for scripts/budgets.py |
+| `make bank-port-times` | the routed bank's own time on every port bit at SS and FF, for the per-bit budgets of scripts/budgets.py |
 | `make top-pictures` | the routed top's picture with the M6 bus lanes, and one bank's pin row, into doc/images |
 | `make handoff THREADS=8` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 | `make signoff THREADS=8` | rebuilds every level and runs both sign-offs and the checks above |
