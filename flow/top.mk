@@ -6,6 +6,9 @@ top_route_threads ?= 8
 # markers that are left go to sign-off. Iterations after the fifth took 4 to
 # 6 minutes each on top-26.
 top_route_iterations ?= 7
+# The ECO's route ended at 21 markers after five iterations on top-45's
+# database, the last one under a minute.
+top_eco_route_iterations ?= 5
 top_period_ps ?= 943.4
 top_dir = $(BUILD)/ncs_top
 top_setup = flow/ncs_top/setup.tcl
@@ -32,7 +35,7 @@ bank_views = $(bank_view_dir)/ncs_bank.lef $(foreach tag,SS FF TT,$(bank_view_di
 bank_view_env = FLOW_DIR=flow VIEW_DIR=$(bank_view_dir) BANK_DB=$(bank_view_db) \
   BANK_CLOCK_TREE=$(bank_clock_tree) THREADS=1
 
-.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-grt-repair top-grt-again top-route top-eco top-final top-gds top-pictures
+.PHONY: bank-views top-synth top-floorplan top-place top-clock top-grt top-grt-repair top-grt-again top-route top-eco top-eco-repair top-final top-gds top-pictures
 
 $(bank_standin_dir)/2_floorplan.odb: $(BUILD)/ncs_bank/1_synth.v
 	@mkdir -p $(bank_standin_dir)/reports
@@ -114,9 +117,19 @@ top-eco: top-route
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
 	  env $(top_env) sh -c "$(top_openroad) flow/ncs_top/eco_swap.tcl && $(top_openroad) flow/ncs_top/eco_apply.tcl"
 
-top-final: top-eco
+# Slew and capacitance are repaired on the routed database, and only the
+# nets that the repair changed are routed again.
+top-eco-repair: top-eco
+	@$(flow_stage) $(top_dir) 5_6_repair $(top_dir)/5_6_repair.odb \
+	  "$(top_settings) ROUTE_THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_eco_route_iterations)" \
+	  $(top_dir)/5_5_eco.odb $(top_dir)/5_5_eco.spef $(bank_views) flow/ncs_top/eco_repair.tcl flow/ncs_top/net_names.tcl \
+	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
+	  env $(top_env) THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_eco_route_iterations) \
+	    openroad -no_init -no_splash -threads $(top_route_threads) -exit flow/ncs_top/eco_repair.tcl
+
+top-final: top-eco-repair
 	@$(flow_stage) $(top_dir) 6_final $(top_dir)/6_final.odb "$(top_settings)" \
-	  $(top_dir)/5_5_eco.odb $(bank_views) flow/ncs_top/final.tcl \
+	  $(top_dir)/5_6_repair.odb $(bank_views) flow/ncs_top/final.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
 	  env $(top_env) $(top_openroad) flow/ncs_top/final.tcl
 
