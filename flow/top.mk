@@ -127,11 +127,15 @@ top-eco-repair: top-eco
 	  env $(top_env) THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_eco_route_iterations) \
 	    openroad -no_init -no_splash -threads $(top_route_threads) -exit flow/ncs_top/eco_repair.tcl
 
-top-final: top-eco-repair
-	@$(flow_stage) $(top_dir) 6_final $(top_dir)/6_final.odb "$(top_settings)" \
-	  $(top_dir)/5_6_repair.odb $(bank_views) flow/ncs_top/final.tcl \
+# top_eco_repair = 0 takes the final stage from the threshold ECO alone.
+top_eco_repair ?= 1
+top_final_source = $(if $(filter 1,$(top_eco_repair)),5_6_repair,5_5_eco)
+
+top-final: $(if $(filter 1,$(top_eco_repair)),top-eco-repair,top-eco)
+	@$(flow_stage) $(top_dir) 6_final $(top_dir)/6_final.odb "$(top_settings) SOURCE=$(top_final_source)" \
+	  $(top_dir)/$(top_final_source).odb $(bank_views) flow/ncs_top/final.tcl \
 	  $(top_setup):DESIGN,SYNTHESIS,FLOORPLAN,PLACEMENT,CLOCK,SCAN,ROUTING $(top_library) $(top_constraints) -- \
-	  env $(top_env) $(top_openroad) flow/ncs_top/final.tcl
+	  env $(top_env) FINAL_SOURCE=$(top_final_source) $(top_openroad) flow/ncs_top/final.tcl
 
 top-gds: top-final
 	@$(flow_stage) $(top_dir) 6_gds $(top_dir)/6_final.gds "$(top_settings)" \

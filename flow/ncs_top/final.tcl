@@ -14,7 +14,7 @@ read_lef $views/$partition.lef
 foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
-read_db $out/5_6_repair.odb
+read_db $out/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_constraints $sdc_files
 set_propagated_clock [all_clocks]
