@@ -127,8 +127,11 @@ top-eco-repair: top-eco
 	  env $(top_env) THREADS=$(top_route_threads) ROUTE_ITERATIONS=$(top_eco_route_iterations) \
 	    openroad -no_init -no_splash -threads $(top_route_threads) -exit flow/ncs_top/eco_repair.tcl
 
-# top_eco_repair = 0 takes the final stage from the threshold ECO alone.
-top_eco_repair ?= 1
+# The final stage comes from the threshold ECO alone unless top_eco_repair
+# is 1. Stage 5_6 stopped on top-46 with DRT-1231 (a pin without access
+# point next to its cells), so it stays out of the default build until its
+# route completes.
+top_eco_repair ?= 0
 top_final_source = $(if $(filter 1,$(top_eco_repair)),5_6_repair,5_5_eco)
 
 top-final: $(if $(filter 1,$(top_eco_repair)),top-eco-repair,top-eco)

@@ -21,16 +21,16 @@ ncs_top,bench_uncontended_read_cycles,8
 ncs_top,bench_update_pct,50.01
 ncs_top,bench_workload_end_ns,4331.5
 ncs_top,bench_workload_start_ns,1499.5
-ncs_top,cell_area_um2,5043.02
+ncs_top,cell_area_um2,5152.44
 ncs_top,core_area_um2,128318
 ncs_top,die_area_um2,130594
-ncs_top,excepted_endpoints,1857
+ncs_top,excepted_endpoints,1853
 ncs_top,exceptions,41
-ncs_top,hold_slack_ns,0.002952
+ncs_top,hold_slack_ns,0.001032
 ncs_top,max_delays_ns,0.9434
 ncs_top,period_ns,0.9434
-ncs_top,power_mw,208.815
-ncs_top,setup_slack_ns,-0.093421
-ncs_top,synth_cells,18756
-ncs_top,timed_endpoints,33988
-ncs_top,wire_length_um,1.67518e+06
+ncs_top,power_mw,36.7511
+ncs_top,setup_slack_ns,-0.086112
+ncs_top,synth_cells,18723
+ncs_top,timed_endpoints,34020
+ncs_top,wire_length_um,1.68234e+06

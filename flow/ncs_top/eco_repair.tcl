@@ -150,6 +150,36 @@ foreach net [$block getNets] {
     dict set changed $id $net
   }
 }
+
+# The detailed route stopped on a pin without access point next to the
+# repair's cells (DRT-1231 on u_port1/bank_request[110]/SE, top-46), so the
+# nets of every cell that abuts a new or moved cell are routed again too.
+set rows_of [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  dict lappend rows_of [[$inst getBBox] yMin] $inst
+}
+set reach [ord::microns_to_dbu 0.3]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[dict exists $placed_before $id] &&
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq [dict get $placed_before $id]} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows_of [$box yMin]]} continue
+  foreach other [dict get $rows_of [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed [$net getId]]} continue
+      dict set changed [$net getId] $net
+      incr neighbours
+    }
+  }
+}
+puts "eco repair: $neighbours nets of abutting cells added"
+
 set destroyed 0
 dict for {id net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -167,8 +197,34 @@ set route_iterations 5
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $reports/5_6_repair_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $route_iterations -verbose 1
+# A pin that still has no access point stops the router (DRT-1231). Its net
+# loses its wire and the route runs again, up to twice. The pin's name is
+# read back from this stage's log.
+proc access_failures {} {
+  set log $::out/logs/5_6_repair.log
+  if {![file exists $log]} { return {} }
+  set stream [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  return [lsort -unique [lmap {match pin} $pins { set pin }]]
+}
+set retried {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/5_6_repair_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $route_iterations -verbose 1} message]} break
+  set pins [lmap pin [access_failures] { expr {$pin in $retried ? [continue] : $pin} }]
+  if {$attempt > 2 || ![llength $pins]} {
+    error "eco repair: detailed route failed: $message"
+  }
+  foreach pin $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set iterm [[$block findInst $inst_name] findITerm $term_name]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend retried $pin
+  }
+  puts "eco repair: no access point on [join $pins], their nets' wires destroyed, route again"
+}
 global_connect
 set markers [route_markers $reports/5_6_repair_drc.rpt]
 puts "eco repair: detailed route, $markers router markers, [elapsed]"
