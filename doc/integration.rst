@@ -311,6 +311,5 @@ What remains open for the integrator:
   hold met, and 20 bank port bits were over their per-bit budgets (mostly
   the response valid and the credits).
 - No port group's insertion delay has been measured on its own.
-- The only hand-off views of the top were written from top-43's final
-  database, whose detailed route left 4,880 markers, so they are not a
-  release. None were written from top-46.
+- The top's hand-off views were last written from top-46's final database,
+  which is not signed off, so they are not a release.

@@ -110,4 +110,6 @@ On the same databases: ``make flat-timing`` failed (setup -97.8 ps at SS,
 73 endpoints, hold +4.8 ps at FF, 20 bank port bits over their per-bit
 budgets in 7 of 8 banks, nearly all rsp_valid and credits), ``make targets``
 passed 13 of 13, and ``make scan-sim`` passed (8 chains, 44,788 flops).
-``make handoff-top`` was not run on top-46.
+``make handoff-top top_eco_repair=0`` then wrote every view of top-46
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and the
+manifest) in the same build folder.

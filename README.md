@@ -147,9 +147,11 @@ Open:
   are above the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
 - Hand-off and release 1.0: `make handoff-bank` runs from an empty build
-  folder. `make handoff-top` last ran on top-43's final database; it was not
-  run on top-46. The release run `make signoff` from a clean checkout has
-  not been run on the current RTL, so release 1.0 is not made.
+  folder. `make handoff-top top_eco_repair=0` wrote every view of top-46
+  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints, with
+  their manifest), but top-46 is not signed off, so they are not a release.
+  The release run `make signoff` from a clean checkout has not been run on
+  the current RTL, so release 1.0 is not made.
 
 ## Use
 
