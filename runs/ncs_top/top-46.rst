@@ -61,9 +61,15 @@ first pass:
 
 The stage now also reroutes the nets of every cell that abuts a new or
 moved cell (331 more nets), and on DRT-1231 destroys the named pin's wire
-and routes again. The same pin stopped the route again, and the second
-attempt in the same session left 26,191 markers after its first pass, so
-the sign-off below is of top-46 with the final stage taken from the
+and routes again. The same pin stopped the route again. The retry in the
+same session began from the router's first pass (26,191 markers, then
+12,020 after the second), and stopped once more on another scan flop's
+scan enable (g_port_return[3].g_half[1].u_station.station_data[102]/SE), so
+the run was stopped. Every stop was on a scan flop's SE pin. The flow
+leaves ``scan_en`` free, so the repair may have buffered its nets, although
+sign-off holds it constant in both modes; this was not checked. Keeping the
+scan enable nets out of this repair is the next try. The sign-off below is
+therefore of top-46 with the final stage taken from the
 threshold ECO (``make top-gds top_eco_repair=0``, in a build folder of its
 own, with the flow of commit 3a40a95).
 
