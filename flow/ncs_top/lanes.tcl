@@ -149,6 +149,22 @@ proc lane_repeater {block master name rows_name y middle input_net loads} {
   return $inst
 }
 
+# The supply pins are joined first: global_connect passes over cells marked
+# do-not-touch. Repair then leaves the lanes as planned.
+proc hold_lanes {block} {
+  global_connect
+  foreach inst [$block getInsts] {
+    if {![string match lane_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set lane_net [$iterm getNet]
+      if {$lane_net ne "NULL" && [$lane_net getSigType] eq "SIGNAL"} {
+        $lane_net setDoNotTouch 1
+      }
+    }
+  }
+}
+
 proc plan_request_lanes {repeater_cell halo drop_length report_file} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $repeater_cell]
@@ -216,6 +232,7 @@ proc plan_request_lanes {repeater_cell halo drop_length report_file} {
   set track_count [llength $heights]
 
   set repeaters 0
+  set used_heights {}
   set drops 0
   set drop_limit [ord::microns_to_dbu $drop_length]
   set per_channel [lrepeat [expr {$bank_count - 1}] 0]
@@ -223,6 +240,7 @@ proc plan_request_lanes {repeater_cell halo drop_length report_file} {
   foreach entry $order {
     lassign $entry port net loads
     set y [lindex $heights [expr {$index * $track_count / $lane_count}]]
+    lappend used_heights $y
     incr index
     set start [expr {2 * $port}]
 
@@ -292,21 +310,8 @@ proc plan_request_lanes {repeater_cell halo drop_length report_file} {
     }
   }
 
-  # The supply pins are joined first: global_connect passes over cells
-  # marked do-not-touch.
-  global_connect
-
-  # Repair leaves the lanes as planned.
-  foreach inst [$block getInsts] {
-    if {![string match lane_* [$inst getName]]} continue
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-      set lane_net [$iterm getNet]
-      if {$lane_net ne "NULL" && [$lane_net getSigType] eq "SIGNAL"} {
-        $lane_net setDoNotTouch 1
-      }
-    }
-  }
+  set ::lane_heights_used [lsort -unique $used_heights]
+  hold_lanes $block
 
   set out [open $report_file w]
   puts $out [format "%d request nets on %d of %d clear M6 tracks, y %.3f to %.3f um" \
@@ -318,4 +323,98 @@ proc plan_request_lanes {repeater_cell halo drop_length report_file} {
   }
   close $out
   puts [exec cat $report_file]
+}
+
+# CREDIT LANES
+# A bank's credit to a port whose centre lies beyond the bank's own pair of
+# banks runs on a lane of its own, on the free M6 tracks nearest the pin row.
+# A buffer above the escape rows over the bank's pin drives the lane, and a
+# repeater in every channel between the bank and the port's centre channel
+# carries it there; the last one drives the port's credit counter. Left to
+# repair, bank 0's credit to port 3 crossed 700 um with gaps of up to 200 um
+# between its repeaters (top-46, 204 ps in one stage).
+proc plan_credit_lanes {repeater_cell halo above report_file} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $repeater_cell]
+  set banks [lane_banks $block]
+  set bank_count [llength $banks]
+  set halo_dbu [ord::microns_to_dbu $halo]
+
+  set channel_rows {}
+  set channel_middle {}
+  for {set k 0} {$k < $bank_count - 1} {incr k} {
+    set x_low [expr {[[[lindex $banks $k] getBBox] xMax] + $halo_dbu}]
+    set x_high [expr {[[[lindex $banks [expr {$k + 1}]] getBBox] xMin] - $halo_dbu}]
+    lappend channel_rows [channel_rows $block $x_low $x_high]
+    lappend channel_middle [expr {($x_low + $x_high) / 2}]
+  }
+
+  set bank_box [[lindex $banks 0] getBBox]
+  set heights {}
+  foreach y [lane_heights $block [expr {[$bank_box yMin] + [ord::microns_to_dbu 2.0]}] \
+      [expr {[$bank_box yMax] - [ord::microns_to_dbu 4.0]}] [ord::microns_to_dbu 0.2]] {
+    if {$y ni $::lane_heights_used} { lappend heights $y }
+  }
+  set heights [lsort -integer -decreasing $heights]
+  set pin_y [expr {[$bank_box yMax] + [ord::microns_to_dbu $above]}]
+
+  set lanes 0
+  set repeaters 0
+  set report {}
+  for {set b 0} {$b < $bank_count} {incr b} {
+    set bank [lindex $banks $b]
+    foreach iterm [$bank getITerms] {
+      if {![regexp {^credit\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> port]} continue
+      set start [expr {2 * $port}]
+      if {$b == $start || $b == $start + 1} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set loads {}
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} { lappend loads $load }
+      }
+      if {[llength $loads] == 0} continue
+      if {$lanes >= [llength $heights]} {
+        error "lanes: no free M6 track left for the credit of bank $b to port $port"
+      }
+      set y [lindex $heights $lanes]
+      incr lanes
+      set base [string map {/ _ [ _ ] {} . _ \\ {}} [[$bank getName]]_credit$port
+
+      # Channels from the bank towards the port's centre channel
+      if {$b < $start} {
+        set channels {}
+        for {set k $b} {$k <= $start} {incr k} { lappend channels $k }
+      } else {
+        set channels {}
+        for {set k [expr {$b - 1}]} {$k >= $start} {incr k -1} { lappend channels $k }
+      }
+
+      # Built from the counter back to the bank
+      set next $loads
+      foreach k [lreverse $channels] {
+        set rows [lindex $channel_rows $k]
+        set inst [lane_repeater $block $master lane_${base}_c$k rows $y [lindex $channel_middle $k] $net $next]
+        lset channel_rows $k $rows
+        incr repeaters
+        set next [list [$inst findITerm A]]
+      }
+      lassign [$iterm getAvgXY] found pin_x
+      set site_width [ord::microns_to_dbu 4.0]
+      set rows [channel_rows $block [expr {$pin_x - $site_width}] [expr {$pin_x + $site_width}]]
+      # Placed, not fixed: the placers take it out of any unit's region.
+      set driver [lane_repeater $block $master lane_${base}_p rows $pin_y $pin_x $net $next]
+      $driver setPlacementStatus PLACED
+      incr repeaters
+      lappend report [format "bank %d to port %d: %d channel repeaters, lane at %.3f um" \
+        $b $port [llength $channels] [lane_microns $y]]
+    }
+  }
+
+  hold_lanes $block
+
+  set out [open $report_file a]
+  puts $out [format "%d credit lanes on free M6 tracks, %d repeaters (%s)" $lanes $repeaters $repeater_cell]
+  puts $out [join $report \n]
+  close $out
 }

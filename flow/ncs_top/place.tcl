@@ -42,9 +42,10 @@ set_dont_use $repair_dont_use
 remove_buffers
 buffer_ports -inputs -outputs
 
-# REQUEST LANES
+# REQUEST AND CREDIT LANES
 source $::env(FLOW_DIR)/ncs_top/lanes.tcl
 plan_request_lanes $lane_repeater $halo $lane_drop $out/reports/3_place.lanes
+plan_credit_lanes $lane_repeater $halo [expr {$halo + $escape_rows + 0.3}] $out/reports/3_place.lanes
 # The placer's own timing repair stopped on scan_en's net (RSZ-2008, wire
 # step options empty, with the request lanes in place), so that net waits
 # for repair_design below.
@@ -80,7 +81,8 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![$iterm isOutputSignal] || ![regexp $bank_output_buffered $pin]} continue
-    if {[$iterm getNet] eq "NULL"} continue
+    # Credit lanes have their own drivers.
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
     set net [get_nets -of_objects [get_pins [$inst getName]/$pin]]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     if {![llength $loads]} continue
