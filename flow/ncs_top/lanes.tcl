@@ -379,7 +379,7 @@ proc plan_credit_lanes {repeater_cell halo above report_file} {
       }
       set y [lindex $heights $lanes]
       incr lanes
-      set base [string map {/ _ [ _ ] {} . _ \\ {}} [[$bank getName]]_credit$port
+      set base [string map {/ _ [ _ ] {} . _ \\ {}} [$bank getName]]_credit$port
 
       # Channels from the bank towards the port's centre channel
       if {$b < $start} {
