@@ -57,6 +57,31 @@ set scan_enable_net [[$port_buffer findITerm Y] getNet]
 $scan_enable_net setDoNotTouch 1
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 $scan_enable_net setDoNotTouch 0
+
+# STATION ENABLES
+# The gate that collects a return station's four selects into its clock
+# gate's enable joins the station's region. Left among the banks, an OR4x2
+# drove 123 um of wire to the gate (337 ps, top-46's worst path at -86.1 ps).
+set block [ord::get_db_block]
+set enable_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {^g_port_return.*u_station\.u_gate} [$inst getName]]} continue
+  set group [$inst getGroup]
+  set driver {}
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver isDoNotTouch] || $group eq "NULL"} {
+    error "place: no enable gate found for [$inst getName]"
+  }
+  $driver setLocation {*}[$inst getLocation]
+  $group addInst $driver
+  incr enable_gates
+}
+if {$enable_gates != 8} {
+  error "place: $enable_gates station enable gates found, 8 expected"
+}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
