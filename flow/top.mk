@@ -6,9 +6,8 @@ top_route_threads ?= 8
 # markers that are left go to sign-off. Iterations after the fifth took 4 to
 # 6 minutes each on top-26.
 top_route_iterations ?= 7
-# The ECO's route ended at 21 markers after five iterations on top-45's
-# database, the last one under a minute.
-top_eco_route_iterations ?= 5
+# Stage 5_6 routes the whole design again, as the first route does.
+top_eco_route_iterations ?= $(top_route_iterations)
 top_period_ps ?= 943.4
 top_dir = $(BUILD)/ncs_top
 top_setup = flow/ncs_top/setup.tcl

@@ -84,15 +84,6 @@ set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getId] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { $iterm getId }]
-  foreach bterm [$net getBTerms] { lappend pins b[$bterm getId] }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getId] [net_pins $net]
-}
 
 # FILL
 set fillers 0
@@ -133,98 +124,34 @@ foreach inst $held {
 check_legal
 puts "eco repair: detailed placement, [llength $held] cells held, [elapsed]"
 
-# CHANGED NETS
-set changed {}
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[dict exists $placed_before $id] &&
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq [dict get $placed_before $id]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set changed [$net getId] $net }
-  }
-}
-foreach net [$block getNets] {
-  set id [$net getId]
-  if {![dict exists $pins_before $id] || [dict get $pins_before $id] ne [net_pins $net]} {
-    dict set changed $id $net
-  }
-}
+global_route -end_incremental -allow_congestion
+puts "eco repair: incremental global route, [elapsed]"
 
-# The detailed route stopped on a pin without access point next to the
-# repair's cells (DRT-1231 on u_port1/bank_request[110]/SE, top-46), so the
-# nets of every cell that abuts a new or moved cell are routed again too.
-set rows_of [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict lappend rows_of [[$inst getBBox] yMin] $inst
-}
-set reach [ord::microns_to_dbu 0.3]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[dict exists $placed_before $id] &&
-      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] eq [dict get $placed_before $id]} continue
-  set box [$inst getBBox]
-  if {![dict exists $rows_of [$box yMin]]} continue
-  foreach other [dict get $rows_of [$box yMin]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed [$net getId]]} continue
-      dict set changed [$net getId] $net
-      incr neighbours
-    }
-  }
-}
-puts "eco repair: $neighbours nets of abutting cells added"
-
+# WIRES
+# Every wire is taken out and the whole design is routed again from the
+# guides. Routed incrementally, with only the changed nets' wires taken out,
+# the router stopped three times on top-46 with DRT-1231 at the SE pin of
+# u_port1/bank_request[110], on a scan enable net that the repair had not
+# touched and whose wire had been kept. In its incremental mode the router
+# takes a pin into a routing window when the pin's shape reaches into it,
+# and stops when the pin's access points all lie outside.
 set destroyed 0
-dict for {id net} $changed {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco repair: [dict size $changed] nets changed, $destroyed wires destroyed"
-
-global_route -end_incremental -allow_congestion
-puts "eco repair: incremental global route, [elapsed]"
+puts "eco repair: $destroyed wires destroyed"
 
 # DETAILED ROUTE
 set route_iterations 5
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
 }
-# A pin that still has no access point stops the router (DRT-1231). Its net
-# loses its wire and the route runs again, up to twice. The pin's name is
-# read back from this stage's log.
-proc access_failures {} {
-  set log $::out/logs/5_6_repair.log
-  if {![file exists $log]} { return {} }
-  set stream [open $log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  return [lsort -unique [lmap {match pin} $pins { set pin }]]
-}
-set retried {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/5_6_repair_drc.rpt -drc_report_iter_step 1 \
-      -droute_end_iter $route_iterations -verbose 1} message]} break
-  set pins [lmap pin [access_failures] { expr {$pin in $retried ? [continue] : $pin} }]
-  if {$attempt > 2 || ![llength $pins]} {
-    error "eco repair: detailed route failed: $message"
-  }
-  foreach pin $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend retried $pin
-  }
-  puts "eco repair: no access point on [join $pins], their nets' wires destroyed, route again"
-}
+detailed_route -output_drc $reports/5_6_repair_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
 global_connect
 set markers [route_markers $reports/5_6_repair_drc.rpt]
 puts "eco repair: detailed route, $markers router markers, [elapsed]"
