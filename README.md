@@ -80,11 +80,17 @@ stage 5_6 stopped on DRT-1231 in this run. The whole
 bank's figures come from bank-18's layout, signed off on the per-bit budgets
 at commit bcf2f4f (runs/ncs_bank/bank-19.rst).
 
-A build of this commit's main gives top-46. Stage 5_6, the slew repair on
-the routed database, runs only with `top_eco_repair=1`: on top-45's
-database it ran as a separate script and took the slew misses from 592 to
-64 pins, but on top-46 its detailed route stopped on a pin without access
-point (DRT-1231), also after a retry that rerouted the pin's net.
+A build of this commit's main gives run top-47 (runs/ncs_top/top-47.rst),
+not top-46: credit lanes and the station enable gates beside their clock
+gates (commits aa9214c, 1a85034). top-47 had only a partial sign-off
+(slack, clocks, electrical): setup -80.5 ps at SS (33 endpoints, TNS
+-0.43 ns, no credit path among them), hold -5.5 ps at FF (8 tile port 2
+inputs), clocks met, 687 slew pins. Its drc, lvs, routing, ir, flat timing,
+targets and scan-sim were not run, so the table keeps top-46's whole
+sign-off. Stage 5_6 now routes the whole design again (commit 5e68329) and
+completed on top-47 (slew 692 to 41 pins, 15 markers), but setup fell to
+-105.9 ps on the flow's extraction, so it runs only with
+`top_eco_repair=1` and its database was not signed off.
 
 Closed:
 
@@ -131,14 +137,16 @@ Open:
 
 - The top is not signed off, so the store as a whole is not signed off.
   Each open check is in signoff/pending with top-46's figure.
-- Setup: -86.1 ps at SS on top-46 (19 endpoints). The bank output buffers
-  cut the failing endpoints from 62 to 19, but a bank's response valid still
-  fans out across the strip into far return stations' clock gates, and the
-  credits to the tile ports' counters are not planned as lanes, so repair
-  leaves wires of about 100 ps between their repeaters. Hold is met by only
-  1.0 ps at FF.
-- Slew: 614 pins over 0.32 ns at SS on top-46. Stage 5_6 (repair on the
-  routed database) is the fix; its detailed route must get past DRT-1231.
+- Setup: -86.1 ps at SS on top-46 (19 endpoints); -80.5 ps on top-47
+  (partial sign-off), where the credits pass. The worst paths are the return
+  stations' clock-gate enables: the enable gate now stands beside its clock
+  gate, but takes each select from the leaf of the select's buffer tree,
+  which also drives the 136 data gates. Hold is +1.0 ps at FF on top-46 and
+  -5.5 ps on top-47 (tile port 2's data into the entry registers).
+- Slew: 614 pins over 0.32 ns at SS on top-46, 687 on top-47. Stage 5_6
+  now completes its route (41 pins left on top-47) but loses setup, because
+  the clock trim and the threshold swaps were fitted to the routes it
+  replaces; the next form runs both again after its route.
 - Routing 21 markers and lvs 2 shorts on top-46, at the port 0 and port 1
   stations' rows.
 - Flat timing on top-46: setup -97.8 ps at SS, hold met, 20 bank port bits
