@@ -46,7 +46,8 @@ def run_step(command, kind, log):
     if kind == "signoff":
         lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
         verdict = lines[-1] if lines else "no verdict"
-        return verdict == "SIGNOFF PASS", verdict
+        # The verdict line goes on with the level's name and its counts.
+        return verdict.split()[:2] == ["SIGNOFF", "PASS"], verdict
     return True, "exit 0"
 
 
