@@ -40,22 +40,6 @@ report_worst_slack -min -digits 1
 grt::set_congestion_iterations 1
 grt::set_allow_congestion 1
 
-# INPUT HOLD
-# Sign-off times the tile and edge inputs from the register whose clock
-# arrives nearest the mean, found on the extracted routes. On top-47 the
-# tile port 2 entries, whose gated clock comes about 40 ps after that mean,
-# missed hold by 5.5 ps at FF with 9.3 ps left here. These inputs are
-# repaired to 20 ps more than the rest, in this session only.
-set reference {}
-foreach key [array names ::clock_arrival::chosen clk,*] {
-  set reference $::clock_arrival::chosen($key)
-}
-if {$reference eq ""} {
-  error "grt_hold: no reference register for the input delays"
-}
-set_input_delay -min -20.0 -clock clk -reference_pin $reference \
-  [get_ports {tile*_req_valid tile*_req_data[*] edge*_ack}]
-
 # HOLD
 # Outside an incremental route hold repair had not finished after 40
 # minutes (top-28).
