@@ -65,23 +65,11 @@ $scan_enable_net setDoNotTouch 0
 # banks, an OR4x2 drove 123 um of wire to the gate (337 ps, top-46's worst
 # path at -86.1 ps), and in top-47 five of the eight gates stayed there
 # behind such a buffer.
-# Each select also drives the station's 136 data gates, and the enable gate
-# took it from the far end of their buffer tree (top-47: 198 ps in two
-# buffers, -80.5 ps). So the enable gate gets a copy of each select gate,
-# placed on the original.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return {}
-}
-
-proc net_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  return $loads
 }
 
 proc is_buffer {inst} {
@@ -96,7 +84,6 @@ foreach inst [$block getInsts] {
   }
 }
 set enable_gates 0
-set select_copies 0
 foreach inst $station_gates {
   set group [$inst getGroup]
   set gate [net_driver [[$inst findITerm ENA] getNet]]
@@ -111,46 +98,10 @@ foreach inst $station_gates {
   $gate setLocation {*}[$inst getLocation]
   $group addInst $gate
   incr enable_gates
-
-  foreach input [$gate getITerms] {
-    if {![$input isInputSignal]} continue
-    set leaf [$input getNet]
-    set select [net_driver $leaf]
-    while {[is_buffer $select]} {
-      set select [net_driver [[$select findITerm A] getNet]]
-    }
-    if {$select eq "" || [[$select getMaster] isSequential]} {
-      error "place: no select gate found for [$gate getName]/[[$input getMTerm] getName]"
-    }
-    set copy [odb::dbInst_create $block [$select getMaster] enable_select_[incr select_copies]]
-    set net [odb::dbNet_create $block enable_select_$select_copies]
-    foreach pin [$select getITerms] {
-      if {[$pin isInputSignal]} {
-        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
-      } elseif {[$pin isOutputSignal]} {
-        [$copy findITerm [[$pin getMTerm] getName]] connect $net
-      }
-    }
-    $copy setLocation {*}[$select getLocation]
-    $copy setPlacementStatus PLACED
-    $input disconnect
-    $input connect $net
-
-    # A buffer of the tree that now drives nothing goes.
-    while {[net_loads $leaf] == 0} {
-      set buffer [net_driver $leaf]
-      if {![is_buffer $buffer] || [llength [$leaf getBTerms]]} break
-      set next [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $leaf
-      set leaf $next
-    }
-  }
 }
-if {$enable_gates != 8 || $select_copies != 32} {
-  error "place: $enable_gates station enable gates and $select_copies select copies, 8 and 32 expected"
+if {$enable_gates != 8} {
+  error "place: $enable_gates station enable gates found, 8 expected"
 }
-puts "place: $enable_gates station enable gates, $select_copies select copies"
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
