@@ -8,12 +8,12 @@ Inside, eight hardened banks (``ncs_bank``) stand in one row under a band of
 shared logic. The behaviour at the ports is specified in the Argyle-NCS
 interface note.
 
-The bank is signed off on the layout of run bank-18, most recently against a
-budget for each port bit (the sign-off recorded with run bank-19). The top is
-not signed off, so neither is the store. Its latest whole sign-off ran on
-top-46, built from the current RTL. The one before on the whole, top-37,
-was built from the RTL before the conflict stage. The ports, pins and
-constraints are the same in both. Each figure below names
+This note describes release 1.0 (commit 2c94bdf), whose ``make signoff``
+rebuilt both levels from a clean checkout and signed them off as a whole.
+The bank is signed off on the layout of run bank-18 against a budget for
+each port bit. The top, the layout of run top-47, is not signed off, so
+neither is the store. The top's whole sign-off before it ran on top-46.
+The ports, pins and constraints are the same in both. Each figure below names
 the run that made it, and figures that rest on the SRAMs' typical-only views
 or on the specification's SRAM power are marked as estimates.
 
@@ -93,15 +93,16 @@ static drop is split into 1% in a bank and 2% at the top, because the two add
 where         static drop  limit  from
 ============  ===========  =====  ======================================
 bank          0.263%       1%     sign-off of bank-18, 21.5 mW a bank
-top, VDD      1.40%        2%     sign-off of top-46
-top, VSS      1.51%        2%     sign-off of top-46
-bank and top  1.77%        3%     bank-18's 0.263% and top-46's 1.51%
+top, VDD      1.77%        2%     release 1.0
+top, VSS      1.63%        2%     release 1.0
+bank and top  2.03%        3%     bank's 0.263%, top's 1.77% on VDD
 ============  ===========  =====  ======================================
 
 All drop figures are estimates. Power is the bench's sustained workload at
 TT with the macros at the specification's figures (2.0 mW for each 256x128
-macro and 0.8 mW for each 128x64), not from a model of the macros. The
-store's power was 36.8 mW in top-46's sign-off, over the workload's 2,832 ns. The feed points are held ideal, so the decoder's grid and bumps
+macro and 0.8 mW for each 128x64), not from a model of the macros. In release 1.0 the
+top's own cells took 36.8 mW over the workload's 2,832 ns, and the store
+with its eight banks 209.1 mW. The feed points are held ideal, so the decoder's grid and bumps
 add to these figures. Dynamic drop is not measured.
 
 Clocks
@@ -120,20 +121,20 @@ registers, not from the pin. In the decoder's tree each clock pin is a sink
 with the insertion delay below, and the decoder's port registers must be
 clocked at that mean, or the difference comes off the port figures. The
 sign-off holds the store's port registers within 47.2 ps (5% of the period)
-of the mean at each corner, and top-46 met this with 20.8 ps at FF. Clock
-slew is at most 47.7 ps at TT (limit 60 ps).
+of the mean at each corner, and release 1.0 met this with 16.6 ps at FF.
+Clock slew is at most 58.2 ps at TT (limit 60 ps).
 
 The insertion delay below is the mean arrival at the registers that
-top-46's sign-off measured for each clock. No port group was measured on its
+release 1.0's sign-off measured for each clock. No port group was measured on its
 own, so the latest port register is still top-33's figure, taken on a tree
 that has changed since.
 
 ============================================  ===========  =======  =======  =======  ==================
 port group                                    clock        SS (ps)  TT (ps)  FF (ps)  from
 ============================================  ===========  =======  =======  =======  ==================
-every register, mean                          ``clk``      604      473      396      sign-off of top-46
+every register, mean                          ``clk``      602      474      398      release 1.0       
 tile and edge ports, latest register          ``clk``      721      586      508      sign-off of top-33
-register port, mean of its registers          ``reg_clk``  173      125      100      sign-off of top-46
+register port, mean of its registers          ``reg_clk``  184      134      109      release 1.0       
 ============================================  ===========  =======  =======  =======  ==================
 
 The arrival at the scan ports' registers is not measured.
@@ -185,7 +186,7 @@ clk to reg_clk  status read data                                 register block,
 
 No clock groups are declared. A chip-level analysis that reads the store's
 netlist flat must therefore keep these bounds, most simply by reading the
-store's constraints. The crossing check passed in top-46's sign-off.
+store's constraints. The crossing check passed in release 1.0's sign-off.
 
 Resets
 ------
@@ -226,7 +227,7 @@ so each stage inverts.
 chains                       flops                           from
 ===========================  ==============================  =======================
 four in each bank            4,931 in each bank              bank-18
-eight through the top        44,788 in all                   top-46, ``make scan-sim`` PASS
+eight through the top        44,788 in all                   release 1.0, ``make scan-sim`` PASS
 ===========================  ==============================  =======================
 
 In the functional mode ``scan_en`` and ``test_mode`` are low. In the shift
@@ -234,8 +235,9 @@ mode both are high, the tester drives both clocks at 10 ns, each port has a
 4.0 ns maximum and a 0 ns minimum, and ``scan_out[0]`` is timed against
 ``reg_clk``, since chain 0 steps from ``clk`` to ``reg_clk`` once. No capture
 mode is constrained, so capture is timed only as the functional mode, with
-``test_mode`` low. In top-46's sign-off hold was met in both modes at each
-corner, and the setup misses were all in the functional mode.
+``test_mode`` low. In release 1.0 the setup misses were all in the
+functional mode, and hold missed by 5.5 ps at FF in both modes on the same
+tile port 2 inputs.
 
 Corners and derates
 -------------------
@@ -279,37 +281,38 @@ and resources).
 Open items
 ----------
 
-The top's checks stand as follows in its latest whole sign-off and in the
-one before on the earlier RTL. Each open row is also in the sign-off's
-pending list.
+The top's checks stand as follows in release 1.0 and in the whole sign-off
+before it. Each open row is also in the sign-off's pending list.
 
 ==================  ================  ================================  ==================================
-check               limit             top-46, current RTL               top-37, earlier RTL
+check               limit             release 1.0 (top-47)              top-46
 ==================  ================  ================================  ==================================
-setup slack at SS   at least 0        -86.1 ps, 19 endpoints            -93.4 ps, 59 endpoints
-hold slack          at least 0        met at each corner, +1.0 ps       met at each corner, +2.9 ps
-port skew           47.2 ps           met at each corner, 20.8 ps       47.9 ps at FF, 5 of 2,261 over
-                                      at FF
-clock slew at TT    60 ps             met, 47.7 ps                      37 pins over, 167.6 ps
-slew at SS          320 ps            614 pins over, 552 ps             795 pins over, 545 ps
-drop, VDD and VSS   2%                1.40% and 1.51%                   3.47% and 1.99%
-router markers      none              21                                11
-LVS                 clean             2 shorts                          4 shorts
+setup slack at SS   at least 0        -80.5 ps, 33 endpoints            -86.1 ps, 19 endpoints
+hold slack          at least 0        -5.5 ps at FF, 8 endpoints        met at each corner, +1.0 ps
+port skew           47.2 ps           met at each corner, 16.6 ps       met at each corner, 20.8 ps
+                                      at FF                             at FF
+clock slew at TT    60 ps             met, 58.2 ps                      met, 47.7 ps
+slew at SS          320 ps            687 pins over, 487 ps             614 pins over, 552 ps
+drop, VDD and VSS   2%                1.77% and 1.63%                   1.40% and 1.51%
+router markers      none              13                                21
+LVS                 clean             2 shorts                          2 shorts
 DRC                 clean             passed                            passed
 ==================  ================  ================================  ==================================
 
 What remains open for the integrator:
 
-- Setup at SS, whose worst path in top-46 runs from bank 5's response valid
-  into a far return station's clock gate, then the credits to the tile
-  ports' counters (TNS -0.71 ns). Hold is met by 1.0 ps at FF.
+- Setup at SS, whose worst paths run from the banks' response valid into
+  the return stations' clock gates (TNS -0.43 ns). Hold misses by 5.5 ps at
+  FF on tile port 2's data inputs, so a tile decoder that holds its request
+  data less than that after the clock edge at its own register would fail.
 - Slew at SS. A slew repair on the routed database is in the flow as an
-  option, but its detailed route stopped on top-46 (DRT-1231), so it has not
-  been through sign-off.
-- Routing markers and LVS shorts at the port 0 and port 1 stations' rows.
-- Flat timing of both levels on top-46 missed setup by 97.8 ps at SS with
-  hold met, and 20 bank port bits were over their per-bit budgets (mostly
-  the response valid and the credits).
+  option, but its new routes lose setup, so it has not been through
+  sign-off.
+- Routing markers and LVS shorts at the port 0 and port 1 stations' rows
+  and at port 2's east station.
+- Flat timing of both levels missed setup by 92.2 ps at SS and hold by
+  3.8 ps at FF, and 17 bank port bits were over their per-bit budgets
+  (mostly the response valid and the request inputs).
 - No port group's insertion delay has been measured on its own.
-- The top's hand-off views were last written from top-46's final database,
-  which is not signed off, so they are not a release.
+- The hand-off views of release 1.0 come from that run's databases, which
+  are not signed off at the top.

@@ -65,6 +65,6 @@ top-45,891920f,final (gds; partial sign-off),92.3,-65.7,-1317.0,2.9,0,39,,,ncs_t
 bank-19,0772331+,route (failed four times: GRT-0232 after the repair on the global routes; per-bit budgets kept for sign-off only),,,,,,,,,ncs_bank/bank-19.rst
 top-46,bcf2f4f to 3a40a95,final (gds; whole sign-off; final from the threshold ECO since stage 5_6 stopped on DRT-1231),90.9,-86.1,-705.8,1.0,0,21,5444.0,34097,ncs_top/top-46.rst
 top-47,aa9214c to 5e68329,final (gds; partial sign-off: slack clocks electrical; stage 5_6 routed but not signed off),92.3,-80.5,-428.0,-5.5,5,15,,,ncs_top/top-47.rst
-top-48a,2c94bdf+,grt (second global route; select copies for the station enables and 20 ps more input hold margin; not routed),92.3,-84.4,-1151.9,9.9,4,,,,ncs_top/top-48.rst
-top-48b,2c94bdf+,grt (second global route; select copies for the station enables only; not routed),92.3,-146.9,-11972.2,-2.6,3,,,,ncs_top/top-48.rst
-top-49,2c94bdf+,grt (second global route; station enable gates moved with their buffers; not routed),92.3,-71.3,-513.5,7.8,2,,,,ncs_top/top-49.rst
+top-48a,2c94bdf+,grt (third global route; select copies for the station enables and 20 ps more input hold margin; not routed),92.3,-84.4,-1151.9,9.9,4,,,,ncs_top/top-48.rst
+top-48b,2c94bdf+,grt (third global route; select copies for the station enables only; not routed),92.3,-146.9,-11972.2,-2.6,3,,,,ncs_top/top-48.rst
+top-49,2c94bdf+,grt (third global route; station enable gates moved with their buffers; not routed),92.3,-71.3,-513.5,7.8,2,,,,ncs_top/top-49.rst

@@ -1,5 +1,5 @@
 top-48: copies of the station selects for the enable gates, and more hold margin on the inputs
-=============================================================================================
+==============================================================================================
 
 top-48 tried two fixes for top-47's worst paths, on top-47's floorplan and
 the bank of bank-18. Both were judged at the global routes and neither was

@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Routed top level](doc/images/ncs_top.png)
 
-*The routed top level's GDS (run top-46): the eight bank partitions in one
+*The routed top level's GDS (release 1.0, the layout of run top-47): the eight bank partitions in one
 row under the north band, with the buses on M6 and M7 over them. The same
 layout with its units and the share of M6 tracks that the global route gives
 the buses is doc/images/ncs_top_lanes.png, and 8 x 4 um of bank 3's pin row
@@ -28,21 +28,21 @@ includes an SRAM path is an estimate.
 |---|---|---|---|
 | uncontended read | at most 9 cycles | 8 cycles over every port, bank and space alone; every read of the sweep over all eight banks and of the review's line-word pattern within 9 | bench `latency`, commit 0a36807 |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit 0a36807 |
-| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, none pending, on the per-bit port budgets (bank-18's layout, which is built on the group budgets); before that on the group budgets, also repeated on a rebuild from an empty build folder | `signoff run signoff/ncs_bank.toml` on commit bcf2f4f (runs/ncs_bank/bank-19.rst); run bank-18 (commit 025773a) |
-| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS on the per-bit budgets (+7.8 ps on the group budgets), hold +9.8 ps at FF, both modes | bank sign-off on commit bcf2f4f, run bank-18 |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -86.1 ps at SS (19 of 16,028 endpoints, TNS -0.71 ns: bank 5's response valid into a far return station's clock gate, then the credits to the tile ports' counters); hold met at every corner (+1.0 ps at FF). Not met. Flat timing: setup -97.8 ps at SS, hold met, 20 bank port bits over their per-bit budgets | whole `signoff run signoff/ncs_top.toml` and `make flat-timing` on run top-46 (flow of commit 3a40a95, final stage from the threshold ECO) |
-| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches 20.7 ps apart after the tree; sign-off: port skew 0.0208 ns at FF (0 of 2,261 port registers over), met at every corner; clock slew 47.7 ps at worst, 0 of 5,340 pins over. Met. | run top-46 |
-| top sign-off | SIGNOFF PASS | not signed off. The whole `signoff run signoff/ncs_top.toml` on top-46: 22 checks passed, drc and ir among them; slack (-86.1 ps), electrical (614 pins over the slew limit at SS), lvs (2 shorts) and routing (21 markers) open, each in signoff/pending with its figure; clocks and levels failed only on a stale pending row and on the run's folder (see runs/ncs_top/top-46.rst) | run top-46 |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none pending, on the per-bit port budgets, with bank-18's figures to the last digit | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS, hold +9.8 ps at FF, both modes | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -80.5 ps at SS (33 of 16,028 endpoints, TNS -0.43 ns: the return stations' clock-gate enables, then bank 7's response data into port 0's east station); hold -5.5 ps at FF (8 endpoints, tile port 2's data into the entry registers). Not met. Flat timing: setup -92.2 ps at SS, hold -3.8 ps at FF, 17 bank port bits over their per-bit budgets | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst), layout of run top-47 |
+| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches 20.9 ps apart after the tree; sign-off: port skew 0.0166 ns at FF (0 of 2,261 port registers over), met at every corner; clock slew 58.2 ps at worst, 0 of 5,340 pins over. Met. | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 25 checks passed (drc, ir, clocks and levels among them); slack, electrical (687 pins over the slew limit at SS), lvs (2 shorts) and routing (13 markers) open, each in signoff/pending with its figure; record failed on the power figure, which counted the eight bank copies for the first time, and was written again from this build | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
 | partition utilization | 54% | 53.9% at the floorplan, 57.0% routed | run bank-18 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-26 to top-40 |
-| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | runs top-46, bank-18 |
-| SLVT share | at most 28% of cells | bank 24.7%, top 5.1%, store 20.3% (`make targets`) | runs bank-18, top-46 |
-| static IR drop, bank | 1% of the 3% | 0.263% at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | bank sign-off, run bank-18 |
-| static IR drop, top | 2% of the 3% | 1.40% on VDD, 1.51% on VSS at 36.8 mW of workload power, the macros at the specification's figures, so an estimate. Met. | sign-off on run top-46 |
-| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,788 flops (`make scan-sim`, PASS) | runs bank-18, top-46 |
-| control outputs after reset | never unknown | none unknown over 3,820 samples each (`make reset-sim`, PASS) | commit c3fbd7a |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| SLVT share | at most 28% of cells | bank 24.7%, top 5.0%, store 20.2% (`make targets`) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| static IR drop, bank | 1% of the 3% | 0.263% on VDD, 0.259% on VSS at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| static IR drop, top | 2% of the 3% | 1.77% on VDD, 1.63% on VSS, the macros at the specification's figures, so an estimate. Met. | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,788 flops (`make scan-sim`, PASS) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| control outputs after reset | never unknown | none of 15 unknown over 3,820 samples each (`make reset-sim`, PASS) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,530 routed, at depth 6 | run bank-18 |
-| top cells | about 16,000 of its own (estimate) | 18,723 synthesized; 34,097 in top-46's final database, taps and fillers left out, of which 5,348 planned request repeaters, 3,468 slew and long-wire buffers, 4,049 hold buffers and 1,361 clock cells | run top-46 |
+| top cells | about 16,000 of its own (estimate) | 18,723 synthesized; 34,118 in the final database, taps and fillers left out | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants` on commit 0a36807 (top) and the bank sign-off of bank-18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (top 478 lines, 192 branches) | `signoff run --only coverage`, commit 0a36807; bank sign-off of bank-18 |
 
@@ -67,30 +67,49 @@ report, a review or a failing test, named in its commit. The request relays
 that the plan holds in reserve were built on a copy and measured, and were
 not taken (the plan, section "Request relays").
 
+## Release 1.0
+
+Release 1.0 is commit 2c94bdf. `make signoff THREADS=8` ran on a fresh
+clone of it with an empty build folder in 167 minutes
+(runs/release-1.0.rst), and the table above comes from that run. The store
+is **not signed off**:
+
+- The bank partition is signed off: SIGNOFF PASS, 29 checks passed.
+- The top gives SIGNOFF FAIL with 25 checks passed. Setup misses by 80.5 ps
+  at SS and hold by 5.5 ps at FF, 687 pins are over the slew limit at SS,
+  lvs finds 2 shorts and the router left 13 markers, all at the return
+  stations' rows. Each stands in signoff/pending with its figure and cause.
+  The record check failed only on the power figure, which counted the eight
+  bank copies for the first time (209.07 mW against 36.75 mW recorded);
+  runs/signoff.csv holds the new figure.
+- `make flat-timing` fails: setup -92.2 ps at SS, hold -3.8 ps at FF, 17
+  bank port bits over their budgets.
+- `make scan-sim`, `make reset-sim` and `make targets` (13 of 13) pass, and
+  `make handoff` wrote every view of both levels (GDS, LEF, Liberty at SS,
+  TT and FF, netlist, SPEF, SDC), each level's manifest naming the commit.
+- Estimates: every timing figure through an SRAM rests on the kit's
+  typical-only fakeram views, and the power and IR-drop figures on the
+  specification's macro power.
+
+The release script marked the bank's step as failed, because it compared
+the whole verdict line with `SIGNOFF PASS`. The bank's verdict is SIGNOFF
+PASS, and the script is corrected in cdda503.
+
 ## Status
 
-The RTL is frozen at commit 69b17ff (the conflict stage). The figures of the
-routed top in the table above come from run top-46 (runs/ncs_top/top-46.rst):
-the flow of commit bcf2f4f from placement to the detailed route, the
-threshold ECO of commit d53b847, and the final stage of commit 3a40a95 taken
-from the threshold ECO (`make top-gds top_eco_repair=0`), because the new
-stage 5_6 stopped on DRT-1231 in this run. The whole
-`signoff run signoff/ncs_top.toml`, `make flat-timing`, `make targets` and
-`make scan-sim` ran on those databases, in a build folder of their own. The
-bank's figures come from bank-18's layout, signed off on the per-bit budgets
-at commit bcf2f4f (runs/ncs_bank/bank-19.rst).
+The RTL is frozen at commit 69b17ff (the conflict stage). The figures in the
+table come from release 1.0 (commit 2c94bdf), whose top is the layout of run
+top-47 (runs/ncs_top/top-47.rst) and whose bank is bank-18's.
 
-A build of this commit's main gives run top-47 (runs/ncs_top/top-47.rst),
-not top-46: credit lanes and the station enable gates beside their clock
-gates (commits aa9214c, 1a85034). top-47 had only a partial sign-off
-(slack, clocks, electrical): setup -80.5 ps at SS (33 endpoints, TNS
--0.43 ns, no credit path among them), hold -5.5 ps at FF (8 tile port 2
-inputs), clocks met, 687 slew pins. Its drc, lvs, routing, ir, flat timing,
-targets and scan-sim were not run, so the table keeps top-46's whole
-sign-off. Stage 5_6 now routes the whole design again (commit 5e68329) and
-completed on top-47 (slew 692 to 41 pins, 15 markers), but setup fell to
--105.9 ps on the flow's extraction, so it runs only with
-`top_eco_repair=1` and its database was not signed off.
+After the release, main changes the top's placement (commit e0e1148): each
+return station's enable gate now moves to its clock gate together with the
+buffers that timing-driven placement put between them, where top-47 had
+moved the buffer and left five of the eight gates among the banks. Run
+top-49 (runs/ncs_top/top-49.rst) with it had no enable path left at the
+second global route (-11.7 ps against top-47's -30.7 ps), but -71.3 ps at
+the third, so it was not routed. A build of main gives top-49's placement.
+top-48 (select copies for the enable gates and more input hold margin) was
+worse at the global routes and is not taken (runs/ncs_top/top-48.rst).
 
 Closed:
 
@@ -111,17 +130,26 @@ Closed:
   for each group and signed off on a budget for each bit that its routed
   layout gives, the rest of the cycle to the top. Flat timing's bank port
   bits over budget: 966 on the group budgets, 14 on the per-bit budgets
-  (both on top-43), 20 on top-46. Building the bank on the per-bit budgets
+  (both on top-43), 20 on top-46, 17 in release 1.0. Building the bank on the per-bit budgets
   failed four times in hold repair and global routing (bank-19).
 - Top floorplan for the revised RTL and request lanes: every request net on
   an M6 track of its own between the M8 pairs, repeated in every channel,
   and routed with no global-route overflow.
-- Clocks: met at sign-off on top-46. Each bank's conflict stage and reset
+- Clocks: met at sign-off in release 1.0 (port skew 0.0166 ns at FF, clock
+  slew 58.2 ps at worst) and on top-46. Each bank's conflict stage and reset
   pipe hang on a local clock buffer in their region (top-45: 89.1 ps of
-  clock slew there), port skew 0.0208 ns at FF, clock slew 47.7 ps at worst.
-- IR drop: met on top-46 (1.40% on VDD, 1.51% on VSS) with the narrow M8
-  straps where the analysis feeds the banks' pins (top-37: 3.47%).
-- DRC: passed on top-46 (258 rules).
+  clock slew there).
+- IR drop: met in release 1.0 (1.77% on VDD, 1.63% on VSS) and on top-46,
+  with the narrow M8 straps where the analysis feeds the banks' pins
+  (top-37: 3.47%).
+- DRC: passed in release 1.0 and on top-46 (258 rules).
+- Credit lanes: every bank credit to a port beyond the bank's own pair runs
+  on a planned M6 lane (top-47), and no credit path fails in release 1.0.
+- Levels: the top's levels check passes with the bank signed off in the
+  same build (release 1.0).
+- Release 1.0: `make signoff` from a clean checkout rebuilds both levels to
+  GDS, runs both sign-offs and every script, and writes the hand-off views
+  (runs/release-1.0.rst).
 - The conflict stage (RTL freeze 69b17ff): the bank's late conflict pulse is
   registered over the bank, and top-37's worst path is gone.
 - Lane drivers sized to x4 on the last global route. The slew repair there
@@ -136,30 +164,31 @@ Closed:
 Open:
 
 - The top is not signed off, so the store as a whole is not signed off.
-  Each open check is in signoff/pending with top-46's figure.
-- Setup: -86.1 ps at SS on top-46 (19 endpoints); -80.5 ps on top-47
-  (partial sign-off), where the credits pass. The worst paths are the return
-  stations' clock-gate enables: the enable gate now stands beside its clock
-  gate, but takes each select from the leaf of the select's buffer tree,
-  which also drives the 136 data gates. Hold is +1.0 ps at FF on top-46 and
-  -5.5 ps on top-47 (tile port 2's data into the entry registers).
-- Slew: 614 pins over 0.32 ns at SS on top-46, 687 on top-47. Stage 5_6
-  now completes its route (41 pins left on top-47) but loses setup, because
-  the clock trim and the threshold swaps were fitted to the routes it
-  replaces; the next form runs both again after its route.
-- Routing 21 markers and lvs 2 shorts on top-46, at the port 0 and port 1
-  stations' rows.
-- Flat timing on top-46: setup -97.8 ps at SS, hold met, 20 bank port bits
-  over their per-bit budgets (rsp_valid and credits).
+  Each open check is in signoff/pending with release 1.0's figure.
+- Setup: -80.5 ps at SS (33 endpoints). The worst paths are the return
+  stations' clock-gate enables, whose gates stood among the banks in five
+  stations (fixed in placement after the release, top-49), then bank 7's
+  response data into port 0's east station, where a collection gate drives
+  a long wire unrepeated.
+- Hold: -5.5 ps at FF on tile port 2's data into the entry registers. The
+  flow reads its constraints before any parasitics in every stage, so the
+  register that the port delays refer to is chosen on unloaded wires and
+  moves from stage to stage (a counter register at 341.6 ps at FF in the
+  threshold ECO, a station register at 371.7 ps at sign-off). The hold
+  repair therefore sees the tile inputs up to 30 ps apart from sign-off.
+  Twenty picoseconds more margin on the inputs cost 1,062 hold buffers at
+  the tile ports (top-48a, which also carried the select copies).
+- Slew: 687 pins over 0.32 ns at SS. Stage 5_6 takes them to 41 pins on
+  top-47's routed database, but its new routes lose setup (-105.9 ps on
+  the flow's extraction), and running the clock trim and the threshold swaps
+  again on them did not win it back (-99.3 ps), so it stays optional.
+- Routing 13 markers and lvs 2 shorts, at the port 0 and port 1 stations'
+  rows and port 2's east station.
+- Flat timing: setup -92.2 ps at SS, hold -3.8 ps at FF, 17 bank port bits
+  over their per-bit budgets (rsp_valid and request inputs).
 - The locked planned sizes (26,000 cells for the bank, 32,000 for the top)
   are above the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
-- Hand-off and release 1.0: `make handoff-bank` runs from an empty build
-  folder. `make handoff-top top_eco_repair=0` wrote every view of top-46
-  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and constraints, with
-  their manifest), but top-46 is not signed off, so they are not a release.
-  The release run `make signoff` from a clean checkout has not been run on
-  the current RTL, so release 1.0 is not made.
 
 ## Use
 
