@@ -2,11 +2,11 @@ Release 1.0: make signoff on commit 2c94bdf
 ===========================================
 
 Release 1.0 is commit 2c94bdf. ``make signoff THREADS=8`` ran on a fresh
-clone of that commit with an empty build folder, from 15:16 to 18:03
-(167 minutes wall time, 895 minutes of CPU). Nothing else used that
-checkout while it ran. The store is not signed off: the bank gives SIGNOFF
-PASS, the top gives SIGNOFF FAIL with four checks open and one failed, and
-flat timing fails.
+clone of that commit with an empty build folder in 167 minutes of
+wall time (895 minutes of CPU). Nothing else used that checkout
+while it ran. Its runs are bank-20 and top-50 in runs.csv. The store is not
+signed off: the bank gives SIGNOFF PASS, the top gives SIGNOFF FAIL with
+four checks open and one failed, and flat timing fails.
 
 .. code-block:: text
 

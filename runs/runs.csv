@@ -68,3 +68,5 @@ top-47,aa9214c to 5e68329,final (gds; partial sign-off: slack clocks electrical;
 top-48a,2c94bdf+,grt (third global route; select copies for the station enables and 20 ps more input hold margin; not routed),92.3,-84.4,-1151.9,9.9,4,,,,ncs_top/top-48.rst
 top-48b,2c94bdf+,grt (third global route; select copies for the station enables only; not routed),92.3,-146.9,-11972.2,-2.6,3,,,,ncs_top/top-48.rst
 top-49,2c94bdf+,grt (third global route; station enable gates moved with their buffers; not routed),92.3,-71.3,-513.5,7.8,2,,,,ncs_top/top-49.rst
+bank-20,2c94bdf,final (release 1.0: make signoff from a clean clone; SIGNOFF PASS),36.0,6.4,0.0,9.8,0,0,2935.3,14530,release-1.0.rst
+top-50,2c94bdf,final (release 1.0: make signoff from a clean clone; whole sign-off FAIL; top-47's layout again),92.3,-80.5,-428.0,-5.5,5,15,5465.6,34118,release-1.0.rst
