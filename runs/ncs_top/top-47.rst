@@ -76,3 +76,34 @@ trim and the threshold swaps again after its route.
 
 Not run on top-47: drc, lvs, routing, ir and the rest of the whole sign-off,
 flat timing, targets and scan-sim.
+
+Stage 5_6 with the ECO run again. The clock trim and the threshold swaps of
+stage 5_5 (eco_swap.tcl and eco_apply.tcl as committed) were run once more
+on the database that stage 5_6 had routed again, given to them in a folder
+of its own as their routed input, followed by the final stage and
+``signoff run --only slack,electrical``:
+
+.. code-block:: text
+
+   eco: spread 20.0 ps before, 18.8 ps after 7 swaps
+   eco: start setup -99.2 ps, hold -40.7 ps
+   eco: round 1, 155 swaps, 0 undone, setup -99.3 ps, hold -40.7 ps
+   eco: hold round 1, 746 swaps, 0 undone, setup -99.3 ps, hold -37.4 ps
+   fail setup/func/SS: -0.099336 ns, u_bank7/rsp_valid to g_port_return[2].g_half[1].u_station.u_gate.u_icg/ENA; 60 of 16028 endpoints miss, by 1.429 ns in all
+   fail hold/func/FF: -0.006777 ns, tile2_req_data[8] to u_port2/g_entry[0].stored[8]$_DFF_P_/D; 3 of 16029 endpoints miss
+   fail slew/func/SS: 37 pins over; worst place11557/A 0.4032 ns (at most 0.32)
+
+.. code-block:: text
+
+                          5_5 only (release 1.0)   5_6 and 5_5 again
+   setup at SS            -80.5 ps, 33 endpoints   -99.3 ps, 60 endpoints
+   TNS                    -0.43 ns                 -1.43 ns
+   hold at FF             -5.5 ps, 8 endpoints     -6.8 ps, 3 endpoints
+   slew at SS             687 pins                 37 pins
+   capacitance            1 pin                    none
+
+The trim had little left to do, and the swaps found nothing on the failing
+paths: their cells were already at the fastest threshold that the swap
+allows. The setup that stage 5_6 loses is in its new routes, not in the
+swaps fitted to the old ones, so running them again is not the fix. Stage
+5_6 stays optional.
