@@ -102,8 +102,8 @@ of its own as their routed input, followed by the final stage and
    slew at SS             687 pins                 37 pins
    capacitance            1 pin                    none
 
-The trim had little left to do, and the swaps found nothing on the failing
-paths: their cells were already at the fastest threshold that the swap
-allows. The setup that stage 5_6 loses is in its new routes, not in the
-swaps fitted to the old ones, so running them again is not the fix. Stage
-5_6 stays optional.
+The trim had little left to do, and 157 swaps left the worst slack where
+it was. Why the swaps found nothing on the failing paths was not read from
+the paths. The setup that stage 5_6 loses is therefore not won back by
+fitting the trim and the swaps to its new routes, and stage 5_6 stays
+optional.
