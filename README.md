@@ -178,10 +178,10 @@ Open:
   repair therefore sees the tile inputs up to 30 ps apart from sign-off.
   Twenty picoseconds more margin on the inputs cost 1,062 hold buffers at
   the tile ports (top-48a, which also carried the select copies).
-- Slew: 687 pins over 0.32 ns at SS. Stage 5_6 takes them to 41 pins on
-  top-47's routed database, but its new routes lose setup (-105.9 ps on
-  the flow's extraction), and running the clock trim and the threshold swaps
-  again on them did not win it back (-99.3 ps), so it stays optional.
+- Slew: 687 pins over 0.32 ns at SS. Stage 5_6 on top-47's routed
+  database, with the clock trim and the threshold swaps run again after it,
+  leaves 37 pins at sign-off, but setup falls to -99.3 ps (60 endpoints),
+  so it stays optional (runs/ncs_top/top-47.rst).
 - Routing 13 markers and lvs 2 shorts, at the port 0 and port 1 stations'
   rows and port 2's east station.
 - Flat timing: setup -92.2 ps at SS, hold -3.8 ps at FF, 17 bank port bits
