@@ -70,3 +70,4 @@ top-48b,2c94bdf+,grt (third global route; select copies for the station enables 
 top-49,2c94bdf+,grt (third global route; station enable gates moved with their buffers; not routed),92.3,-71.3,-513.5,7.8,2,,,,ncs_top/top-49.rst
 bank-20,2c94bdf,final (release 1.0: make signoff from a clean clone; SIGNOFF PASS),36.0,6.4,0.0,9.8,0,0,2935.3,14530,release-1.0.rst
 top-50,2c94bdf,final (release 1.0: make signoff from a clean clone; whole sign-off FAIL; top-47's layout again),92.3,-80.5,-428.0,-5.5,5,15,5465.6,34118,release-1.0.rst
+top-51,f0e8428+,grt (third global route; constraints read after the parasitics in the sessions on the global routes; not routed),92.3,-71.0,-301.4,7.9,3,,,,ncs_top/top-51.rst

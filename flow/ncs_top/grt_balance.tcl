@@ -17,13 +17,6 @@ foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
 read_db $out/5_3_routed.odb
-set ::clock_tree_built 1
-read_constraints $sdc_files
-# As in placement: scan_en free, its own paths out
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0.0 -clock clk [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
 
 set_platform_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -57,6 +50,21 @@ puts "slew: $lane_drivers lane drivers sized up"
 # The routes come back from the guides that the full route wrote. Every new
 # buffer routes its nets again at once, with one round of rip-up.
 estimate_parasitics -global_routing
+
+# The constraints come after the parasitics, so that the register which the
+# port delays refer to (the one nearest the clock's mean arrival) is chosen
+# on these routes, as sign-off chooses it on the extracted ones. Read before
+# any parasitics, it moved by up to 30 ps from stage to stage (top-47).
+set ::clock_tree_built 1
+read_constraints $sdc_files
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  puts "constraints: port delays from [lindex [split $key ,] 1]"
+}
+# As in placement: scan_en free, its own paths out
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 grt::set_congestion_iterations 1

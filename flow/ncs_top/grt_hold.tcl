@@ -16,13 +16,6 @@ foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
 read_db $out/5_2_setup.odb
-set ::clock_tree_built 1
-read_constraints $sdc_files
-# As in placement: scan_en free, its own paths out
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0.0 -clock clk [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
 
 set_platform_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -33,6 +26,21 @@ set_dont_use $repair_dont_use
 
 # The routes come back from the guides that the setup session wrote.
 estimate_parasitics -global_routing
+
+# The constraints come after the parasitics, so that the register which the
+# port delays refer to (the one nearest the clock's mean arrival) is chosen
+# on these routes, as sign-off chooses it on the extracted ones. Read before
+# any parasitics, it moved by up to 30 ps from stage to stage (top-47).
+set ::clock_tree_built 1
+read_constraints $sdc_files
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  puts "constraints: port delays from [lindex [split $key ,] 1]"
+}
+# As in placement: scan_en free, its own paths out
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 
 # Every hold buffer routes its nets again at once, and with overflow left the
