@@ -39,7 +39,9 @@ chosen registers match sign-off's at each corner was not checked, since the
 run was not routed: it missed the 50 ps rule at the last global route.
 
 In three runs now (top-47, top-49, top-51) the second global route was
-within 31 ps and the third, which routes every net again after the hold
-repair, moved the worst path by up to 60 ps on paths that the change did not
-touch. The next step is to keep the second route's guides for the nets
-that the hold repair leaves alone.
+within 31 ps, and the third moved the worst path by up to 60 ps on paths
+that the change did not touch. The third routes every net again with the
+full rounds of rip-up and favours only the 10% of nets with the least slack
+(``route_critical_nets``), because the incremental routes of the repair
+sessions had left the detailed router four times the markers (top-29,
+top-30). Its effect on the long one-cycle paths is the next thing to read.
