@@ -107,9 +107,14 @@ buffers that timing-driven placement put between them, where top-47 had
 moved the buffer and left five of the eight gates among the banks. Run
 top-49 (runs/ncs_top/top-49.rst) with it had no enable path left at the
 second global route (-11.7 ps against top-47's -30.7 ps), but -71.3 ps at
-the third, so it was not routed. A build of main gives top-49's placement.
-top-48 (select copies for the enable gates and more input hold margin) was
-worse at the global routes and is not taken (runs/ncs_top/top-48.rst).
+the third, so it was not routed. Commit 468a03e then reads the constraints
+of the sessions on the global routes after their parasitics, so that the
+register the port delays refer to is chosen there as sign-off chooses it.
+Run top-51 with both changes (runs/ncs_top/top-51.rst) gave -11.7 ps at the
+second global route and -71.0 ps at the third, and was not routed either. A
+build of main gives top-51's flow. top-48 (select copies for the enable
+gates and more input hold margin) was worse at the global routes and is not
+taken (runs/ncs_top/top-48.rst).
 
 Closed:
 
@@ -175,7 +180,9 @@ Open:
   register that the port delays refer to is chosen on unloaded wires and
   moves from stage to stage (a counter register at 341.6 ps at FF in the
   threshold ECO, a station register at 371.7 ps at sign-off). The hold
-  repair therefore sees the tile inputs up to 30 ps apart from sign-off.
+  repair therefore saw the tile inputs up to 30 ps apart from sign-off.
+  The sessions on the global routes now read them after their parasitics
+  (top-51, not yet routed); the ECO and final stages still read them first.
   Twenty picoseconds more margin on the inputs cost 1,062 hold buffers at
   the tile ports (top-48a, which also carried the select copies).
 - Slew: 687 pins over 0.32 ns at SS. Stage 5_6 on top-47's routed
