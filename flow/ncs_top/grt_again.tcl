@@ -69,10 +69,25 @@ foreach master $partitions {
 # its first pass, most of them shorts on M2 and M4 (top-29, top-30), so every
 # net is routed again here with the full rounds. The nets with the least
 # slack on the repaired routes keep their routes.
+# The lanes (do-not-touch signal nets) are routed as clock nets here, which
+# keeps them on M4 to M7. With every net routed again, one segment of bank
+# 7's credit lane to port 0 went from M6 to 112 um of M2 (top-51: +39.3 ps
+# on the second global route, -71.0 ps on this one).
+set lane_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setSigType CLOCK
+    lappend lane_nets $net
+  }
+}
+puts "grt: [llength $lane_nets] lane nets on the clock layers"
 estimate_parasitics -global_routing
 global_route -congestion_iterations $route_rounds -allow_congestion \
   -critical_nets_percentage $route_critical_nets \
   -congestion_report_file $reports/5_3_congestion.rpt -verbose
+foreach net $lane_nets {
+  $net setSigType SIGNAL
+}
 foreach master $partitions {
   $master setType BLOCK
 }
