@@ -71,4 +71,4 @@ top-49,2c94bdf+,grt (third global route; station enable gates moved with their b
 bank-20,2c94bdf,final (release 1.0: make signoff from a clean clone; SIGNOFF PASS),36.0,6.4,0.0,9.8,0,0,2935.3,14530,release-1.0.rst
 top-50,2c94bdf,final (release 1.0: make signoff from a clean clone; whole sign-off FAIL; top-47's layout again),92.3,-80.5,-428.0,-5.5,5,15,5465.6,34118,release-1.0.rst
 top-51,f0e8428+,grt (third global route; constraints read after the parasitics in the sessions on the global routes; not routed),92.3,-71.0,-301.4,7.9,3,,,,ncs_top/top-51.rst
-top-52,db0a14b+,final (gds; partial sign-off: slack clocks electrical),92.3,-38.2,-330.2,1.6,2,19,5507.9,34442,ncs_top/top-52.rst
+top-52,db0a14b+,final (gds; partial sign-off: slack clocks electrical),92.3,-38.2,-330.2,1.6,6383,19,5507.9,34442,ncs_top/top-52.rst

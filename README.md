@@ -111,8 +111,15 @@ the third, so it was not routed. Commit 468a03e then reads the constraints
 of the sessions on the global routes after their parasitics, so that the
 register the port delays refer to is chosen there as sign-off chooses it.
 Run top-51 with both changes (runs/ncs_top/top-51.rst) gave -11.7 ps at the
-second global route and -71.0 ps at the third, and was not routed either. A
-build of main gives top-51's flow. top-48 (select copies for the enable
+second global route and -71.0 ps at the third, and was not routed either.
+Commit 200699d then routes the lanes on the clock layers (M4 to M7) in the
+third global route, where top-51 had put a segment of a credit lane on M2.
+Run top-52 with all three changes was routed (19 markers) and had a
+partial sign-off (runs/ncs_top/top-52.rst): setup -38.2 ps at SS (21
+endpoints, TNS -0.33 ns), hold met at every corner, clocks met, 735 pins
+over the slew limit. Its drc, lvs, routing, ir, flat timing and scripts
+were not run, so the table keeps release 1.0. A build of main gives
+top-52. top-48 (select copies for the enable
 gates and more input hold margin) was worse at the global routes and is not
 taken (runs/ncs_top/top-48.rst).
 
