@@ -188,8 +188,9 @@ Open:
   moves from stage to stage (a counter register at 341.6 ps at FF in the
   threshold ECO, a station register at 371.7 ps at sign-off). The hold
   repair therefore saw the tile inputs up to 30 ps apart from sign-off.
-  The sessions on the global routes now read them after their parasitics
-  (top-51, not yet routed); the ECO and final stages still read them first.
+  The sessions on the global routes now read them after their parasitics,
+  and top-52 met hold at every corner at its partial sign-off; the ECO and
+  final stages still read them first.
   Twenty picoseconds more margin on the inputs cost 1,062 hold buffers at
   the tile ports (top-48a, which also carried the select copies).
 - Slew: 687 pins over 0.32 ns at SS. Stage 5_6 on top-47's routed
