@@ -72,3 +72,9 @@ bank-20,2c94bdf,final (release 1.0: make signoff from a clean clone; SIGNOFF PAS
 top-50,2c94bdf,final (release 1.0: make signoff from a clean clone; whole sign-off FAIL; top-47's layout again),92.3,-80.5,-428.0,-5.5,5,15,5465.6,34118,release-1.0.rst
 top-51,f0e8428+,grt (third global route; constraints read after the parasitics in the sessions on the global routes; not routed),92.3,-71.0,-301.4,7.9,3,,,,ncs_top/top-51.rst
 top-52,db0a14b+,final (gds; partial sign-off: slack clocks electrical),92.3,-38.2,-330.2,1.6,6383,19,5507.9,34442,ncs_top/top-52.rst
+bank-21,4525a9c,final (make signoff from a clean clone on a new machine; SIGNOFF PASS; bank-18's figures again),36.0,6.4,0.0,9.8,0,0,2935.3,14530,ncs_top/top-53.rst
+top-53,4525a9c,final (make signoff from a clean clone on a new machine; whole sign-off FAIL; top-52's layout again),92.3,-38.2,-330.2,1.6,6383,19,5507.9,34442,ncs_top/top-53.rst
+top-54,4525a9c+,grt (third global route; slew repaired at placement for the average signal wire; not routed),85.1,-44.3,-333.8,9.3,6076,,,,ncs_top/top-54.rst
+top-55,4525a9c+,cts (far return stations moved east; stopped in the clock stage's setup repair with ODB-0372),98.4,,,,,,,,ncs_top/top-55.rst
+top-56,4525a9c+,grt (third global route; far stations moved; slew repair at placement; credit lanes' last nets free; not routed),97.7,-48.5,-1522.7,-0.3,0,,,,ncs_top/top-56.rst
+top-57,4525a9c+,final (gds; whole sign-off FAIL; top-56's flow with a fanout limit of 24 in the flow's repairs; not taken),85.8,-79.6,-1647.7,-0.3,0,23,5593.3,35573,ncs_top/top-57.rst
