@@ -282,29 +282,34 @@ Open items
 ----------
 
 The top's checks stand as follows in release 1.0 and in the whole sign-off
-before it. Each open row is also in the sign-off's pending list.
+after it, ``make signoff`` on commit 4525a9c (run top-53, the layout of
+top-52, with the same ports, pins and constraints). Each open row of top-53
+is also in the sign-off's pending list.
 
 ==================  ================  ================================  ==================================
-check               limit             release 1.0 (top-47)              top-46
+check               limit             release 1.0 (top-47)              top-53 (top-52's layout)
 ==================  ================  ================================  ==================================
-setup slack at SS   at least 0        -80.5 ps, 33 endpoints            -86.1 ps, 19 endpoints
-hold slack          at least 0        -5.5 ps at FF, 8 endpoints        met at each corner, +1.0 ps
-port skew           47.2 ps           met at each corner, 16.6 ps       met at each corner, 20.8 ps
+setup slack at SS   at least 0        -80.5 ps, 33 endpoints            -38.2 ps, 21 endpoints
+hold slack          at least 0        -5.5 ps at FF, 8 endpoints        met at each corner, +1.6 ps
+port skew           47.2 ps           met at each corner, 16.6 ps       met at each corner, 20.9 ps
                                       at FF                             at FF
-clock slew at TT    60 ps             met, 58.2 ps                      met, 47.7 ps
-slew at SS          320 ps            687 pins over, 487 ps             614 pins over, 552 ps
-drop, VDD and VSS   2%                1.77% and 1.63%                   1.40% and 1.51%
-router markers      none              13                                21
+clock slew at TT    60 ps             met, 58.2 ps                      met, 57.2 ps
+slew at SS          320 ps            687 pins over, 487 ps             735 pins over, 562 ps
+drop, VDD and VSS   2%                1.77% and 1.63%                   1.85% and 1.63%
+router markers      none              13                                19
 LVS                 clean             2 shorts                          2 shorts
 DRC                 clean             passed                            passed
 ==================  ================  ================================  ==================================
 
 What remains open for the integrator:
 
-- Setup at SS, whose worst paths run from the banks' response valid into
-  the return stations' clock gates (TNS -0.43 ns). Hold misses by 5.5 ps at
-  FF on tile port 2's data inputs, so a tile decoder that holds its request
-  data less than that after the clock edge at its own register would fail.
+- Setup at SS. In release 1.0 the worst paths ran from the banks' response
+  valid into the return stations' clock gates (TNS -0.43 ns), and hold
+  missed by 5.5 ps at FF on tile port 2's data inputs, so a tile decoder
+  that holds its request data less than that after the clock edge at its
+  own register would fail. On top-53 hold is met and the worst setup paths
+  run from bank 7's response valid into port 0's east station (TNS -0.33
+  ns).
 - Slew at SS. A slew repair on the routed database is in the flow as an
   option, but its new routes lose setup, so it has not been through
   sign-off.
@@ -312,7 +317,8 @@ What remains open for the integrator:
   and at port 2's east station.
 - Flat timing of both levels missed setup by 92.2 ps at SS and hold by
   3.8 ps at FF, and 17 bank port bits were over their per-bit budgets
-  (mostly the response valid and the request inputs).
+  (mostly the response valid and the request inputs). On top-53 it missed
+  setup by 49.9 ps, met hold (+4.8 ps at FF), and 10 bits were over.
 - No port group's insertion delay has been measured on its own.
 - The hand-off views of release 1.0 come from that run's databases, which
   are not signed off at the top.

@@ -340,10 +340,8 @@ close $balance
 
 # TIMING REPAIR
 estimate_parasitics -placement
-# Buffer removal stays out, so that the repair keeps the repeaters that
-# placement spaced for slew. It removed none on top-53.
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $setup_margin]} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin
 global_connect

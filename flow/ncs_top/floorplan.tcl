@@ -143,23 +143,10 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # Port return stations. Station h of port p collects banks 4h to 4h+3. The
-# stations far from their ports stand in two columns, each beside the halves
-# that it does not collect: the east halves' stations west of the line
-# between the columns and the west halves' stations east of it. The line
-# stands midway between the response pins of the end banks, not at the die
-# centre, because the pins sit at each bank's east end (top-52: bank 7 to
-# port 0's east station was the longest collection, 451 um, and the worst
-# path). It moves west as far as the stations at the ports need.
-set response_pin [$bank_master findMTerm rsp_valid]
-set response_offset [microns [expr {([[$response_pin getBBox] xMin] + [[$response_pin getBBox] xMax]) / 2}]]
-set far_line [expr {([lindex $bank_x 0] + [lindex $bank_x end]) / 2 + $response_offset}]
-for {set port 0} {$port < 4} {incr port} {
-  set near_west [expr {$port_x($port) - $near_station_width / 2}]
-  if {$near_west > $centre} {
-    set far_line [expr {min($far_line, $near_west - $far_station_width)}]
-  }
-}
-lappend region_report [format "far station columns meet at x %.3f um" $far_line]
+# stations at the centre stand in two columns, each beside the halves that
+# it does not collect: the east halves' stations west of the centre line and
+# the west halves' stations east of it.
+set far_row 0
 for {set port 0} {$port < 4} {incr port} {
   for {set half 0} {$half < 2} {incr half} {
     set west [lindex $bank_x [expr {4 * $half}]]
@@ -174,15 +161,15 @@ for {set port 0} {$port < 4} {incr port} {
     } else {
       set row [expr {$port % 2}]
       if {$half == 1} {
-        set x0 [expr {$far_line - $far_station_width}]
-        set x1 $far_line
+        set x0 [expr {$centre - $far_station_width}]
+        set x1 $centre
       } else {
-        set x0 $far_line
-        set x1 [expr {$far_line + $far_station_width}]
+        set x0 $centre
+        set x1 [expr {$centre + $far_station_width}]
       }
       set y0 [expr {$escape_top + $row * $station_rows}]
       set y1 [expr {$y0 + $station_rows}]
-      set where "between the halves"
+      set where "at the centre"
     }
     set box [list $x0 $y0 $x1 $y1]
     # Instance names keep the netlist's escaped brackets.

@@ -46,7 +46,6 @@ grt::set_allow_congestion 1
 # The bus repeaters were placed for the placement's straight wires, and the
 # routes run two to three times as long (top-25).
 global_route -start_incremental -allow_congestion
-set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement
 global_route -end_incremental -allow_congestion

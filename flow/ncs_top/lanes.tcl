@@ -151,9 +151,6 @@ proc lane_repeater {block master name rows_name y middle input_net loads} {
 
 # The supply pins are joined first: global_connect passes over cells marked
 # do-not-touch. Repair then leaves the lanes as planned.
-# A credit lane's last net, into the port's counter logic, stays free. With
-# it held, the clock stage's setup repair stopped when it moved a counter
-# gate's pin off it (ODB-0372).
 proc hold_lanes {block} {
   global_connect
   foreach inst [$block getInsts] {
@@ -161,22 +158,11 @@ proc hold_lanes {block} {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
       set lane_net [$iterm getNet]
-      if {$lane_net eq "NULL" || [$lane_net getSigType] ne "SIGNAL"} continue
-      if {[$iterm isOutputSignal] && [lane_feeds_logic $lane_net]} continue
-      $lane_net setDoNotTouch 1
+      if {$lane_net ne "NULL" && [$lane_net getSigType] eq "SIGNAL"} {
+        $lane_net setDoNotTouch 1
+      }
     }
   }
-}
-
-proc lane_feeds_logic {net} {
-  foreach load [$net getITerms] {
-    if {[$load isOutputSignal]} continue
-    set inst [$load getInst]
-    if {![string match lane_* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc plan_request_lanes {repeater_cell halo drop_length report_file} {

@@ -141,18 +141,7 @@ foreach inst [$block getInsts] {
 puts "place: $output_buffers bank output buffers"
 
 # REPAIR
-# Slew is repaired for the platform's average signal wire, not the M4 to M7
-# wire that the timing below assumes. The repaired nets are routed on M2 to
-# M7 and longer than their straight trees, and with repeaters spaced for
-# M4 to M7 top-52 ended with 735 pins over the slew limit at sign-off.
-# A fan-out limit gives the return stations' select nets their own trees.
-# On top-52's last global route four of them, with 32 to 92 collection
-# gates each, held 244 of the 303 pins over the slew limit, at the stations
-# where the router left its markers.
-set_max_fanout $repair_max_fanout [current_design]
-set_platform_rc
-repair_design -slew_margin $place_slew_margin
-set_wire_rc -signal -layers {M4 M5 M6 M7}
+repair_design
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 # With no path failing, repair_timing still counts every register as a

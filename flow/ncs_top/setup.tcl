@@ -30,7 +30,7 @@ set request_width 60.0                  ;# um, request station flops around the 
 set escape_rows 1.62                    ;# 6 rows over the banks' pins without cells
 set station_rows 2.7                    ;# 10 rows for one port return station
 set near_station_width 60.0             ;# um, a station at its port
-set far_station_width 50.0              ;# um, a station between the halves
+set far_station_width 50.0              ;# um, a station at the strip centre
 set collect_hop 450.0                   ;# um, longest part of the collection hop
 set arbiter_width 60.0
 set stage_width 8.0                     ;# um, one bank's conflict stage over its pin
@@ -53,8 +53,6 @@ set west_pin_layers {M4 M6}
 # PLACEMENT
 set corners {slow fast}
 set place_density 0.45
-set place_slew_margin 10                ;# %, repair at placement
-set repair_max_fanout 24                ;# loads of a net, in the flow's repairs only
 # Placement repairs to a margin that the routes' detours will use up
 # (top-33: +25.8 ps placed, -325.6 ps after the first global route).
 set setup_margin 100.0                  ;# ps

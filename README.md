@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Routed top level](doc/images/ncs_top.png)
 
-*The routed top level's GDS (release 1.0, the layout of run top-47): the eight bank partitions in one
+*The routed top level's GDS (run top-53, `make signoff` on commit 4525a9c, the layout of run top-52): the eight bank partitions in one
 row under the north band, with the buses on M6 and M7 over them. The same
 layout with its units and the share of M6 tracks that the global route gives
 the buses is doc/images/ncs_top_lanes.png, and 8 x 4 um of bank 3's pin row
@@ -28,21 +28,21 @@ includes an SRAM path is an estimate.
 |---|---|---|---|
 | uncontended read | at most 9 cycles | 8 cycles over every port, bank and space alone; every read of the sweep over all eight banks and of the review's line-word pattern within 9 | bench `latency`, commit 0a36807 |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit 0a36807 |
-| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none pending, on the per-bit port budgets, with bank-18's figures to the last digit | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS, hold +9.8 ps at FF, both modes | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -80.5 ps at SS (33 of 16,028 endpoints, TNS -0.43 ns: the return stations' clock-gate enables, then bank 7's response data into port 0's east station); hold -5.5 ps at FF (8 endpoints, tile port 2's data into the entry registers). Not met. Flat timing: setup -92.2 ps at SS, hold -3.8 ps at FF, 17 bank port bits over their per-bit budgets | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst), layout of run top-47 |
-| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches 20.9 ps apart after the tree; sign-off: port skew 0.0166 ns at FF (0 of 2,261 port registers over), met at every corner; clock slew 58.2 ps at worst, 0 of 5,340 pins over. Met. | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 25 checks passed (drc, ir, clocks and levels among them); slack, electrical (687 pins over the slew limit at SS), lvs (2 shorts) and routing (13 markers) open, each in signoff/pending with its figure; record failed on the power figure, which counted the eight bank copies for the first time, and was written again from this build | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none pending, on the per-bit port budgets, with bank-18's figures to the last digit | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst (run bank-21) |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS, hold +9.8 ps at FF, both modes | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst (run bank-21) |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -38.2 ps at SS (21 of 16,028 endpoints, TNS -0.33 ns: bank 7's response into port 0's east station); hold met at every corner (+1.6 ps). Not met. Flat timing: setup -49.9 ps at SS (71 endpoints), hold met (+4.8 ps at FF), 10 bank port bits over their per-bit budgets | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst, layout of run top-52 |
+| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches 20.9 ps apart after the tree; sign-off: port skew 0.0209 ns at FF (0 of 2,261 port registers over), met at every corner; clock slew 57.2 ps at worst, 0 of 5,340 pins over. Met. | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 25 checks passed (drc, ir, clocks and levels among them); slack (setup), electrical (735 pins over the slew limit at SS), lvs (2 shorts) and routing (19 markers) open, each in signoff/pending with its figure; record failed only because setup improved on the recorded figure | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
 | partition utilization | 54% | 53.9% at the floorplan, 57.0% routed | run bank-18 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-26 to top-40 |
-| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| SLVT share | at most 28% of cells | bank 24.7%, top 5.0%, store 20.2% (`make targets`) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| static IR drop, bank | 1% of the 3% | 0.263% on VDD, 0.259% on VSS at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| static IR drop, top | 2% of the 3% | 1.77% on VDD, 1.63% on VSS, the macros at the specification's figures, so an estimate. Met. | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,788 flops (`make scan-sim`, PASS) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
-| control outputs after reset | never unknown | none of 15 unknown over 3,820 samples each (`make reset-sim`, PASS) | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| SLVT share | at most 28% of cells | bank 24.7%, top 5.3%, store 20.3% (`make targets`) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| static IR drop, bank | 1% of the 3% | 0.263% on VDD, 0.259% on VSS at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst (run bank-21) |
+| static IR drop, top | 2% of the 3% | 1.85% on VDD, 1.63% on VSS, the macros at the specification's figures, so an estimate. Met. | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,788 flops (`make scan-sim`, PASS) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| control outputs after reset | never unknown | none of 15 unknown over 3,820 samples each (`make reset-sim`, PASS) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,530 routed, at depth 6 | run bank-18 |
-| top cells | about 16,000 of its own (estimate) | 18,723 synthesized; 34,118 in the final database, taps and fillers left out | release 1.0 (`make signoff` on commit 2c94bdf, runs/release-1.0.rst) |
+| top cells | about 16,000 of its own (estimate) | 18,723 synthesized; 34,442 in the final database, taps and fillers left out | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants` on commit 0a36807 (top) and the bank sign-off of bank-18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (top 478 lines, 192 branches) | `signoff run --only coverage`, commit 0a36807; bank sign-off of bank-18 |
 
@@ -98,30 +98,41 @@ PASS, and the script is corrected in cdda503.
 ## Status
 
 The RTL is frozen at commit 69b17ff (the conflict stage). The figures in the
-table come from release 1.0 (commit 2c94bdf), whose top is the layout of run
-top-47 (runs/ncs_top/top-47.rst) and whose bank is bank-18's.
+table come from `make signoff` on a fresh clone of commit 4525a9c, run on a
+new machine (run top-53, runs/ncs_top/top-53.rst). Its top is the layout of
+run top-52 (runs/ncs_top/top-52.rst), and its bank is bank-18's, which
+both flows gave again to the last digit. A build of main gives top-53.
+Against release 1.0 (commit 2c94bdf, top-47's layout) it improves setup
+from -80.5 to -38.2 ps at SS, meets hold, and brings flat timing from
+-92.2 to -49.9 ps with hold met and 10 bank port bits over budget instead
+of 17. Slew (735 pins), lvs (2 shorts) and routing (19 markers) are open.
 
-After the release, main changes the top's placement (commit e0e1148): each
-return station's enable gate now moves to its clock gate together with the
-buffers that timing-driven placement put between them, where top-47 had
-moved the buffer and left five of the eight gates among the banks. Run
-top-49 (runs/ncs_top/top-49.rst) with it had no enable path left at the
-second global route (-11.7 ps against top-47's -30.7 ps), but -71.3 ps at
-the third, so it was not routed. Commit 468a03e then reads the constraints
-of the sessions on the global routes after their parasitics, so that the
-register the port delays refer to is chosen there as sign-off chooses it.
-Run top-51 with both changes (runs/ncs_top/top-51.rst) gave -11.7 ps at the
-second global route and -71.0 ps at the third, and was not routed either.
-Commit 200699d then routes the lanes on the clock layers (M4 to M7) in the
-third global route, where top-51 had put a segment of a credit lane on M2.
-Run top-52 with all three changes was routed (19 markers) and had a
-partial sign-off (runs/ncs_top/top-52.rst): setup -38.2 ps at SS (21
-endpoints, TNS -0.33 ns), hold met at every corner, clocks met, 735 pins
-over the slew limit. Its drc, lvs, routing, ir, flat timing and scripts
-were not run, so the table keeps release 1.0. A build of main gives
-top-52. top-48 (select copies for the enable
-gates and more input hold margin) was worse at the global routes and is not
-taken (runs/ncs_top/top-48.rst).
+Runs top-54 to top-57 tried three changes on top of that flow, each judged
+at the third global route:
+
+- top-54: slew repaired at placement for the platform's average signal wire
+  with a 10% margin. Slew pins on the last global route fell from 303 to
+  179, setup -44.3 ps (top-53: -40.8).
+- top-55 and top-56: the far return stations moved 36 um east, to the
+  midpoint of the banks' response pins (the longest first collection hop
+  falls from 451 to 415 um). Both runs first stopped in the clock stage on
+  a held credit-lane net (ODB-0372), and ran again with that net left free.
+  top-56 reached -48.5 ps at the third global route.
+- top-57: both, with a fanout limit of 24 in the flow's repairs, for the
+  return stations' select nets (32 to 92 collection gates each). It was the
+  best at every global route (-44.6 ps, TNS -0.09 ns, no overflow, 110 slew
+  pins) and was routed, but lost 44 ps in the detailed route.
+
+top-57 (runs/ncs_top/top-57.rst) had a whole sign-off: setup -79.6 ps at
+SS (85 endpoints, TNS -1.65 ns), 342 slew pins instead of 735, hold -0.3
+ps on one scan shift path, clock slew over at one station's valid register
+(78.4 ps at TT), 2 lvs shorts and 23 router markers. Its flow is commit
+74725ab. It is not taken, and main's flow is top-53's again. The next run
+should start from two changes of 74725ab: the credit lanes leave the net
+into the port's counter free, which any run that moves placement needs
+(without it the clock stage stopped with ODB-0372 on top-55), and the ECO
+and final stages read their constraints after the parasitics, as the
+global-route sessions do.
 
 Closed:
 
@@ -176,31 +187,26 @@ Closed:
 Open:
 
 - The top is not signed off, so the store as a whole is not signed off.
-  Each open check is in signoff/pending with release 1.0's figure.
-- Setup: -80.5 ps at SS (33 endpoints). The worst paths are the return
-  stations' clock-gate enables, whose gates stood among the banks in five
-  stations (fixed in placement after the release, top-49), then bank 7's
-  response data into port 0's east station, where a collection gate drives
-  a long wire unrepeated.
-- Hold: -5.5 ps at FF on tile port 2's data into the entry registers. The
-  flow reads its constraints before any parasitics in every stage, so the
-  register that the port delays refer to is chosen on unloaded wires and
-  moves from stage to stage (a counter register at 341.6 ps at FF in the
-  threshold ECO, a station register at 371.7 ps at sign-off). The hold
-  repair therefore saw the tile inputs up to 30 ps apart from sign-off.
-  The sessions on the global routes now read them after their parasitics,
-  and top-52 met hold at every corner at its partial sign-off; the ECO and
-  final stages still read them first.
-  Twenty picoseconds more margin on the inputs cost 1,062 hold buffers at
-  the tile ports (top-48a, which also carried the select copies).
-- Slew: 687 pins over 0.32 ns at SS. Stage 5_6 on top-47's routed
-  database, with the clock trim and the threshold swaps run again after it,
-  leaves 37 pins at sign-off, but setup falls to -99.3 ps (60 endpoints),
-  so it stays optional (runs/ncs_top/top-47.rst).
-- Routing 13 markers and lvs 2 shorts, at the port 0 and port 1 stations'
-  rows and port 2's east station.
-- Flat timing: setup -92.2 ps at SS, hold -3.8 ps at FF, 17 bank port bits
-  over their per-bit budgets (rsp_valid and request inputs).
+  Each open check is in signoff/pending with top-53's figure.
+- Setup: -38.2 ps at SS on top-53 (21 endpoints). Every failing path runs
+  from bank 7's response valid through the station's select decode and its
+  buffer tree (about 220 to 290 ps from the decode to the collection gate)
+  into the east stations of ports 0 and 1. Moving those stations east and
+  limiting the select nets' fanout (top-57) did not shorten that tree. The
+  next step is useful skew: the stations' gated clocks later by about 50
+  ps, taken from the second part of the collection hop, which carries no
+  select logic.
+- Slew: 735 pins over 0.32 ns at SS on top-53, most of them on the select
+  nets. top-57's fanout limit halves them on the flow's view but costs
+  setup. Stage 5_6 (optional) leaves 37 pins on top-47's database but
+  loses setup in its new routes.
+- Routing 19 markers and lvs 2 shorts, at the stations' rows of ports 0
+  and 1 and east of port 2's station.
+- Flat timing: setup -49.9 ps at SS, 10 bank port bits over their per-bit
+  budgets (request inputs and rsp_valid); hold met.
+- The ECO and final stages read their constraints before the parasitics in
+  main's flow. top-57's flow reads them after, as the global-route sessions
+  do; it ran, but its effect was not measured on its own.
 - The locked planned sizes (26,000 cells for the bank, 32,000 for the top)
   are above the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
