@@ -193,9 +193,14 @@ Open:
   buffer tree (about 220 to 290 ps from the decode to the collection gate)
   into the east stations of ports 0 and 1. Moving those stations east and
   limiting the select nets' fanout (top-57) did not shorten that tree. The
-  next step is useful skew: the stations' gated clocks later by about 50
-  ps, taken from the second part of the collection hop, which carries no
-  select logic.
+  next step is useful skew: the failing stations' gated clocks later by
+  about 50 ps, taken from the second part of the collection hop, which
+  carries no select logic. Read on top-53's final database and SPEF at SS
+  with the flow's constraints, the paths out of port 0's east station have
+  +167.9 ps, out of port 1's east station +334.7 ps and out of port 2's
+  west station +171.4 ps, against -38.2, -9.8 and -25.2 ps into them.
+  Port 3's west station has only +46.2 ps out, and meets setup into it
+  (+14.0 ps).
 - Slew: 735 pins over 0.32 ns at SS on top-53, most of them on the select
   nets. top-57's fanout limit halves them on the flow's view but costs
   setup. Stage 5_6 (optional) leaves 37 pins on top-47's database but
