@@ -193,25 +193,13 @@ Resets
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
 are active low and asynchronous, and each enters through a two-flop
-synchronizer at the west end. Inside, the resets are synchronous, and each
-domain clears its half of the register handshake on the other's reset, so
-both clocks must run during a reset. The rules are given in the interface
-note, section Clocks and resets:
-
-- A reset pulse must cover at least one rising edge of its clock.
-- A domain is in reset from the third rising edge of its clock after the pin
-  falls. The core reset is stretched to 64 ``clk`` cycles and reaches each
-  unit and bank through three register stages, the same depth everywhere, so
-  that all of them leave reset in the same cycle (design review, R5). The
-  register reset is stretched to 8 ``reg_clk`` cycles.
-- The resets may be released in either order or together. When either ends,
-  the configuration is sent to the core again, and ``tileP_req_ready`` stays
-  low until the core has taken it. The decoder waits for ``ready``, not for a
-  count of cycles.
-- During a core reset the edge ports present nothing, and during a register
-  reset the register port acknowledges nothing.
-- ``rst_n`` alone keeps the bank memories and the written registers.
-- With ``test_mode`` high both internal resets follow the reset pins directly.
+synchronizer at the west end. The core reset reaches each unit and bank
+through three register stages, the same depth everywhere, so that all of them
+leave reset in the same cycle (design review, R5). The edges at which each
+domain enters reset, the stretch, the clocks that must run and the outcome of
+each reset are given in the interface note, sections Clocks and resets and
+Resets. The resets may be released in either order or together. The decoder
+waits for ``tileP_req_ready`` after a reset, not for a count of cycles.
 
 Scan and test mode
 ------------------

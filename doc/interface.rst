@@ -31,15 +31,22 @@ Clocks and resets
      - register reset, active low, asynchronous to ``reg_clk``
 
 Both resets are synchronized into their own domain by two flip-flops. A reset
-pulse must cover at least one rising edge of its clock. The domain is in reset
-from the third rising edge of its clock after the reset port falls until the
-stretch below has run out. Inside, every control register has a synchronous
-reset (the held read data of the register handshake has none, so that a core
-reset cannot change it while the register side samples it). The synchronized core reset is
-stretched to 64 ``clk`` cycles and the register reset to 8 ``reg_clk`` cycles,
-so that each domain sees the other's reset, clears its half of the register
-handshake and lets that clear come back before the reset ends. This holds for
-any ``reg_clk`` period up to 10 ns.
+pulse must cover at least one rising edge of its clock. The register block is
+reset at the fourth rising edge of ``reg_clk`` after ``reg_rst_n`` falls, and
+the core's units at the seventh rising edge of ``clk`` after ``rst_n`` falls.
+Until that edge the domain runs on: ``reg_ack`` can still be high at the
+fourth edge, for an access finished before the reset, and a tile port can
+still accept a request at the seventh, which is then in flight. Inside, every
+control register has a synchronous reset (the held read data of the register
+handshake has none, so that a core reset cannot change it while the register
+side samples it). The synchronized core reset is held for 64 ``clk`` cycles
+after its release, and the register reset for 8 ``reg_clk`` cycles after its
+release, so that each domain sees the other's reset, clears its half of the
+register handshake and lets that clear come back before the reset ends. This
+holds for any ``reg_clk`` period up to 10 ns.
+
+Both clocks must run during a reset. Outside a reset either clock may stop; an
+access that needs the other domain waits for its clock.
 
 Tile ports
 ----------
@@ -76,7 +83,9 @@ north edge over banks ``2p`` and ``2p+1``.
      - ``{tag[7:0], data[127:0]}``
 
 A request is accepted in a cycle in which ``tileP_req_valid`` and
-``tileP_req_ready`` are both high. A port accepts at most one request per
+``tileP_req_ready`` are both high. Before acceptance, ``valid`` and the request
+may change or drop in any cycle; the port takes the request that is on its
+pins in the cycle of acceptance. A port accepts at most one request per
 cycle, and can accept one in every cycle while its banks keep up.
 
 Request format
@@ -191,12 +200,14 @@ Order
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An uncontended read returns 8 cycles after acceptance: accepted in cycle 0,
-``tileP_rsp_valid`` high in cycle 8. The limit is 9. One bank can take one
-request in every cycle, and return one response in every cycle. A masked
-update holds its memory for two cycles (read and write), so back-to-back
-updates to one memory of one bank run at one every two cycles, while requests
-to the other two memories of that bank fill the gaps. A bank holds its
+An uncontended read or edge snapshot returns 8 cycles after acceptance:
+accepted in cycle 0, ``tileP_rsp_valid`` high in cycle 8. The limit is 9. One
+bank can take one request in every cycle, and return one response in every
+cycle. A masked update reads its memory in the cycle of its grant and writes
+it two cycles later, and the memory is free for another access in the cycle
+between. Updates to one memory run at one every two cycles, updates that
+alternate between two memories of a bank at two every three, and requests to
+the other memories fill the gaps. A bank holds its
 context words in one memory and its line words in the other two, words 0 and
 2 of a column in one and words 1 and 3 in the other.
 
@@ -286,7 +297,7 @@ Register port
    * - ``reg_addr``
      - in
      - 16
-     - byte address; bits 1:0 are ignored
+     - byte address; bits 1:0 are ignored and bits 15:2 are decoded in full
    * - ``reg_wdata``
      - in
      - 32
@@ -322,7 +333,7 @@ Registers
      - 10:0
      - RW
      - 1024
-     - frame width in 8-pixel columns; a column at or above it is out of frame
+     - frame width in 8-pixel columns; a column at or above it is out of frame; any 11-bit value is kept
    * - 0x0010 + 4t
      - ``TILE_BOUND_T`` (t = 0 to 3)
      - 9:0
@@ -334,7 +345,7 @@ Registers
      - 11:0
      - R, write 1 to clear
      - 0
-     - bit p: out-of-frame read at port p; bit 4+p: out-of-frame update; bit 8+p: reserved op
+     - bit p: out-of-frame read at port p; bit 4+p: out-of-frame update; bit 8+p: reserved op; a write of 0 changes nothing
    * - 0x0040 + 4b
      - ``CONFLICT_B`` (b = 0 to 7)
      - 31:0
@@ -351,19 +362,22 @@ the register domain and copied into the core as one transfer. ``ERROR`` and
 a transfer in each direction.
 
 - A configuration read is acknowledged from the register domain within two
-  ``reg_clk`` cycles.
+  ``reg_clk`` cycles of the first edge that samples its fields.
 - A configuration write is acknowledged only after the core has taken a
-  transfer that carries the written value. From the cycle after ``reg_ack``
-  every request that a tile port accepts is checked against the new value.
-  Requests accepted earlier may be checked against either value.
+  transfer that carries the written value. From the cycle after ``reg_ack``,
+  that is at every ``clk`` edge after the ``reg_clk`` edge that ends the
+  acknowledge cycle, every request that a tile port accepts is checked against
+  the new value. Requests accepted earlier, edge snapshots included, may use
+  either value.
 - A status access is acknowledged after the core has performed it. A read
   returns the value at that moment, and a clear takes effect then. A conflict
   is counted one core cycle after the cycle in which it occurs, so a conflict
   in the cycle before a clear is lost with the clear, and an error event in
   the same cycle as a clear.
 - A status access is not started while the core is in reset or while the
-  configuration is being sent again after a reset. An access that was started
-  and not finished when the core reset began is kept and issued again after
+  configuration is being sent again after a reset. An access has started once
+  the register block has sampled it. An access that was started and not
+  finished when the core reset began is kept and issued again after
   that resend. It then returns the value after the reset.
 
 A register access takes a few cycles of each clock (about 3 ``clk`` and 3
@@ -380,7 +394,8 @@ Resets
    * - ``rst_n`` alone
      - The core domain is cleared: bank memories keep their contents, every
        queue, buffer, credit, tag counter, edge buffer, ``ERROR`` and
-       ``CONFLICT_B`` are cleared. Requests and responses in flight are lost.
+       ``CONFLICT_B`` are cleared. Responses in flight are lost, and an update
+       in flight may or may not be performed.
        The registers keep their written values and are sent to the core again
        when the reset ends. Tile ports keep ``ready`` low until that transfer
        is taken.
@@ -388,16 +403,19 @@ Resets
      - The configuration returns to its reset values. The core keeps running
        on the old configuration until the register reset is seen, then holds
        every tile port's ``ready`` low until the reset values have been sent
-       and taken. Queued and in-flight requests finish normally.
+       and taken. Queued and in-flight requests finish normally. Requests
+       accepted before the register reset may use either configuration.
    * - both
      - Both of the above.
 
 The outcome never depends on how many register writes came before. No port
-accepts a transfer while the logic behind it is in reset: the tile ports'
-``ready`` is low from the first ``clk`` edge of the synchronized core reset,
-the edge buffers present nothing (``edgeK_ready`` and ``tileK_edge_free`` are
-low) and ignore ``edgeK_ack``, and the register port acknowledges nothing
-while its own domain is in reset.
+accepts a transfer while the logic behind it is in reset: ``ready``,
+``tileP_rsp_valid``, ``tileK_edge_free`` and ``edgeK_ready`` are low from the
+eighth rising edge of ``clk`` after ``rst_n`` falls, and the edge buffers
+ignore ``edgeK_ack``; ``reg_ack`` is low from the fifth rising edge of
+``reg_clk`` after ``reg_rst_n`` falls; each until its reset ends. ``ready``
+returns at all four tile ports in one cycle, since one transfer releases
+them.
 
 The first request after a reset can be accepted in the first cycle in which
 ``ready`` is high.
@@ -429,4 +447,6 @@ Test ports
      - 8
      - chain outputs
 
-In the functional mode ``scan_en`` and ``test_mode`` are low.
+In the functional mode ``scan_en`` and ``test_mode`` are low. The tile, edge
+and register ports are defined only with ``test_mode`` low, and after a test
+mode both resets are applied with ``test_mode`` low.

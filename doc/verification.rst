@@ -86,11 +86,20 @@ Every run checks, in every cycle:
 - ``tileK_edge_free`` against the buffers in use: low only while the full
   buffers and the open snapshots of tile ``k`` number two or more, and never
   high with both buffers full,
-- after ``rst_n`` is asserted, ``ready``, ``rsp_valid`` and both edge flags low
-  from cycle 8 to cycle 64, and ``ready`` back at every port in one cycle,
-- ``reg_ack`` only with ``reg_req``, never in two cycles in a row, never while
-  the register domain is in reset, and within two ``reg_clk`` cycles for a
-  configuration read.
+- in a core reset, the port flags that the interface gives (section Resets):
+  ``ready``, ``rsp_valid`` and both edge flags low for 56 cycles from the
+  eighth ``clk`` edge after ``rst_n`` falls, and ``ready`` back at every port
+  in one cycle,
+- ``reg_ack`` only with ``reg_req``, never in two cycles in a row, never in a
+  register reset, and within two ``reg_clk`` cycles for a configuration read.
+  The reset window of this check opens at the fourth ``reg_clk`` edge after
+  ``reg_rst_n`` falls and closes 10 cycles after that fall or 3 cycles after
+  its rise, whichever is later (with ``test_mode`` high, at the rise).
+
+The window opens one edge earlier than the interface allows: an access that
+finishes at the third edge may still acknowledge at the fourth, and the bench
+would fail it. No run has had such an access. This is a known weakness of the
+bench.
 
 A run ends with ``BENCH PASS`` when every check has passed and the last drain
 is complete, and stops after 20 failures or at its watchdog.
@@ -119,9 +128,9 @@ Timing rules
      - 18 cycles
      - 8 cycles uncontended, 2 cycles for the update's write stage and 8 cycles
        for the return arbiter
-   * - ready low after ``rst_n`` is asserted
-     - by cycle 8
-     - two synchronizer stages, three reset stages, one register, two spare
+   * - ready low after ``rst_n`` falls
+     - from the eighth ``clk`` edge
+     - the interface, section Resets
    * - ready, responses and edge flags held low
      - 56 cycles after that
      - the 64-cycle stretch
@@ -145,7 +154,9 @@ Runs
        first row, then column visits that read the context and line words
        and update them under random masks. Reports ``accesses_per_cycle`` and
        ``update_pct`` over 3,000 cycles after warm-up, and the window in ns
-       for power. Every read is checked.
+       for power. Every read is checked. Tile t starts at column 256t + 2t,
+       so the four tiles start on banks 0, 2, 4 and 6. Tiles that visit one
+       bank in step reach fewer accesses per cycle.
    * - ``+test=latency``
      - Every port to every bank, context and all four line words, alone
        (limit 9, gives ``uncontended_read_cycles``). The four line words of
@@ -565,26 +576,8 @@ Decisions
 The specification leaves these points open. We took the reading that a user
 of the store would expect.
 
-- After an effective ``edgeK_ack`` the next full buffer may be presented one
-  cycle late, so ``edgeK_ready`` may be low for one cycle and
-  ``tileK_edge_free`` may follow one cycle late. ``edgeK_ready`` must not stay
-  high for the snapshot that was taken, and a snapshot that reaches port
-  ``k`` raises ``edgeK_ready`` in the next cycle, as specified.
-- Ready is low at every port by 8 cycles after ``rst_n`` is asserted, and
-  comes back at all four ports in one cycle, because one transfer releases
-  them.
-- "From the cycle after ``reg_ack``" is taken as every request accepted at a
-  ``clk`` edge after the ``reg_clk`` edge that ends the acknowledge cycle.
-- A configuration read is acknowledged within two ``reg_clk`` cycles of the
-  first edge that samples its fields.
-- In second review, case 2, the access has started once the register block
-  has sampled it, and ``rst_n`` is asserted at the next ``clk`` falling
-  edge. The acknowledge must then come after ``ready`` returns, and the read
-  returns the value after the reset (zero).
-- A register access is started no earlier than the third ``reg_clk`` cycle of
-  a register reset, after its synchronizer, and no acknowledge is allowed
-  from then to 10 cycles after the reset began or 2 cycles after it ended.
-  In test mode the reset is direct, and the window ends with ``reg_rst_n``.
+- The bench starts no register access in the first two ``reg_clk`` cycles of
+  a register reset, before the reset has passed its synchronizer.
 - "Every queue full" is taken as the four queues of one bank together with
   every port's input buffer. The R6 state of a response FIFO full of port 2
   responses cannot be forced from the ports when the return path serves one
@@ -592,9 +585,6 @@ of the store would expect.
   wait.
 - An update is taken as performed 64 quiet cycles after the last acceptance
   once every response is in. The bench only relies on this between ports.
-- Address decoding compares bits 15:2 in full, so an access to 0x4010 that
-  reaches ``TILE_BOUND_0`` fails. ``FRAME_COLUMNS`` keeps any 11-bit value,
-  and a write of 0 to ``ERROR`` changes nothing.
 - ``valid`` is held high at every tile in the workload, so the figure
   measures the store and not a decoder's gaps.
 
