@@ -688,6 +688,14 @@ whose branches are all early goes one threshold slower, one whose branches
 are all late one faster, as long as worst setup and hold stay where they
 were (52.5 to 31.6 ps in top-37, and sign-off's port skew 0.0479 ns).
 
+Three return stations take useful skew: the clock gates of port 0's and
+port 1's east stations and port 2's west station are brought to the slowest
+branch plus 80 ps, and the trim keeps that offset. Their payload registers
+take the bank responses at the end of the longest collection hops, while
+their paths out to the ports' response registers had at least 167.9 ps of
+slack in top-53. The stations' valid registers and every port register stay
+on the balanced tree (top-59).
+
 ``reg_clk`` enters at the west edge and clocks only the register block there.
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
 

@@ -308,11 +308,18 @@ set delay_prefix clk_delay_
 set delays [measure_branches $branches]
 set first $delays
 set counts [dict map {pin delay} $delays { expr 0 }]
+# A branch with useful skew (setup.tcl, clock_skew) is brought to the slowest
+# plus its skew, and counts less its skew in finding the slowest.
+proc skewed_slowest {delays} {
+  set values {}
+  dict for {pin delay} $delays { lappend values [expr {$delay - [branch_skew $pin]}] }
+  return [tcl::mathfunc::max {*}$values]
+}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-  set slowest [tcl::mathfunc::max {*}[dict values $delays]]
+  set slowest [skewed_slowest $delays]
   set added 0
   dict for {pin delay} $delays {
-    set count [expr {int(($slowest - $delay) / $delay_step)}]
+    set count [expr {int(($slowest + [branch_skew $pin] - $delay) / $delay_step)}]
     if {!$count} continue
     dict incr counts $pin $count
     if {[dict get $counts $pin] > $delay_buffer_limit} {
@@ -330,12 +337,15 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 }
 
 set balance [open $out/reports/4_cts.balance w]
-puts $balance [format "%-52s %8s %8s %8s" branch "before" buffers "after"]
+puts $balance [format "%-52s %8s %8s %8s %8s" branch "before" buffers "after" skew]
+set unskewed {}
 dict for {pin delay} $first {
-  puts $balance [format "%-52s %8.1f %8d %8.1f" $pin $delay [dict get $counts $pin] [dict get $delays $pin]]
+  set skew [branch_skew $pin]
+  puts $balance [format "%-52s %8.1f %8d %8.1f %8.1f" $pin $delay [dict get $counts $pin] [dict get $delays $pin] $skew]
+  lappend unskewed [expr {[dict get $delays $pin] - $skew}]
 }
-puts $balance [format "spread %.1f ps after %d delay buffers" \
-  [expr {[tcl::mathfunc::max {*}[dict values $delays]] - [tcl::mathfunc::min {*}[dict values $delays]]}] $inserted]
+puts $balance [format "spread %.1f ps after %d delay buffers, each branch less its skew" \
+  [expr {[tcl::mathfunc::max {*}$unskewed] - [tcl::mathfunc::min {*}$unskewed]}] $inserted]
 close $balance
 
 # TIMING REPAIR

@@ -119,10 +119,13 @@ proc trim_branches {} {
   return $branches
 }
 
+# Each branch's arrival less its useful skew (setup.tcl, clock_skew), so
+# that the trim keeps the skew and equalizes the rest
 proc trim_arrivals {branches} {
   set arrivals {}
   foreach branch $branches {
-    lappend arrivals [expr {[pin_arrival [dict get $branch probe]] + [dict get $branch offset]}]
+    lappend arrivals [expr {[pin_arrival [dict get $branch probe]] + [dict get $branch offset] -
+      [branch_skew [dict get $branch name]]}]
   }
   return $arrivals
 }
@@ -208,7 +211,7 @@ proc trim_clock {report tolerance slvt_room} {
   }
 
   set file [open $report w]
-  puts $file [format "target %.1f ps (the median branch at SS), tolerance %.1f ps" $target $tolerance]
+  puts $file [format "target %.1f ps (the median branch at SS), tolerance %.1f ps; arrivals less each branch's useful skew" $target $tolerance]
   puts $file [format "worst setup %.1f ps, hold %.1f ps before; %.1f ps and %.1f ps after" \
     $setup_start $hold_start [trim_setup_slack] [trim_hold_slack]]
   puts $file [format "%-52s %8s %8s" branch before after]

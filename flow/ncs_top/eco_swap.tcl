@@ -19,12 +19,6 @@ foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
 read_db $out/5_route.odb
-set ::clock_tree_built 1
-read_constraints $sdc_files
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0.0 -clock clk [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
 set_platform_rc
 set_dont_use $repair_dont_use
 
@@ -36,6 +30,18 @@ write_spef $out/5_5_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $out/5_5_eco.spef
 }
+
+# The constraints come after the parasitics, as in the global-route sessions,
+# so that the port delays refer to the register that sign-off chooses.
+set ::clock_tree_built 1
+read_constraints $sdc_files
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  puts "constraints: port delays from [lindex [split $key ,] 1]"
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0.0 -clock clk [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

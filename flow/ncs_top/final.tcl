@@ -15,9 +15,6 @@ foreach corner $corners {
   read_liberty -corner $corner $views/${partition}_$corner_tag($corner).lib
 }
 read_db $out/$::env(FINAL_SOURCE).odb
-set ::clock_tree_built 1
-read_constraints $sdc_files
-set_propagated_clock [all_clocks]
 
 # FILL
 filler_placement $filler_cells
@@ -52,6 +49,12 @@ write_spef $out/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints $sdc_files
+foreach key [array names ::clock_arrival::chosen clk,*] {
+  puts "constraints: port delays from [lindex [split $key ,] 1]"
+}
+set_propagated_clock [all_clocks]
 report_stage final $reports/6_final.txt
 report_path_table $reports/6_final.table 200
 report_cell_kinds $reports/6_final.kinds [synthesized_cells $out/1_synth.v]

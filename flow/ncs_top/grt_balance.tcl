@@ -93,11 +93,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Arrivals less each branch's useful skew (setup.tcl, clock_skew)
 proc measure_arrivals {branches} {
   set arrivals {}
   foreach branch $branches {
     lassign $branch pin net
-    dict set arrivals $pin [branch_arrival $pin $net]
+    dict set arrivals $pin [expr {[branch_arrival $pin $net] - [branch_skew $pin]}]
   }
   return $arrivals
 }
@@ -138,6 +139,7 @@ for {set round 1} {$round <= $route_balance_rounds} {incr round} {
 }
 
 set balance [open $reports/5_3_grt.balance w]
+puts $balance "arrivals less each branch's useful skew"
 puts $balance [format "%-52s %8s %8s %8s" branch "before" buffers "after"]
 dict for {pin arrival} $first {
   puts $balance [format "%-52s %8.1f %8d %8.1f" $pin $arrival [dict get $counts $pin] [dict get $arrivals $pin]]

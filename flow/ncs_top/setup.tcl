@@ -82,6 +82,28 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 21.0                     ;# ps, one delay buffer and its wire at SS
 set balance_rounds 4
 set delay_buffer_limit 12               ;# in front of one branch
+# Useful skew: the clock gates whose registers are clocked later than the
+# rest of the tree, in ps at SS. On top-53 (setup at SS on the flow's own
+# extraction) bank 7's and bank 6's responses reached the data registers of
+# port 0's and port 1's east stations and port 2's west station with -38.2,
+# -9.8 and -25.2 ps, through each station's select decode and its buffer
+# tree, while the paths out of those registers, into the ports' response
+# registers, had +167.9, +334.7 and +171.4 ps. Only the payload registers
+# behind each gate move; the station's valid register stays on the tree.
+set clock_skew {
+  g_port_return[0].g_half[1].u_station.u_gate 80.0
+  g_port_return[1].g_half[1].u_station.u_gate 80.0
+  g_port_return[2].g_half[0].u_station.u_gate 80.0
+}
+# The skew that a branch's driver (or pin) takes, 0 for most
+proc branch_skew {name} {
+  global clock_skew
+  set name [string map {\\ ""} $name]
+  foreach {prefix skew} $clock_skew {
+    if {[string first $prefix $name] == 0} { return $skew }
+  }
+  return 0.0
+}
 set bank_insertion 190.0                ;# ps at SS, clk pin to the routed bank's mean register arrival (183.4) with the 5% late derate
 set hold_margin 10.0                    ;# ps
 
@@ -113,3 +135,4 @@ set route_critical_nets 10              ;# % of nets, by slack, that the router 
 set route_iterations 20                 ;# of the detailed router
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+

@@ -101,8 +101,8 @@ The RTL is frozen at commit 69b17ff (the conflict stage). The figures in the
 table come from `make signoff` on a fresh clone of commit 4525a9c, run on a
 new machine (run top-53, runs/ncs_top/top-53.rst). Its top is the layout of
 run top-52 (runs/ncs_top/top-52.rst), and its bank is bank-18's, which
-both flows gave again to the last digit. A build of main gives top-53.
-Against release 1.0 (commit 2c94bdf, top-47's layout) it improves setup
+both flows gave again to the last digit. Main's top flow has changed since
+(useful skew, below), so a build of main gives top-59, not top-53. Against release 1.0 (commit 2c94bdf, top-47's layout) it improves setup
 from -80.5 to -38.2 ps at SS, meets hold, and brings flat timing from
 -92.2 to -49.9 ps with hold met and 10 bank port bits over budget instead
 of 17. Slew (735 pins), lvs (2 shorts) and routing (19 markers) are open.
@@ -127,12 +127,33 @@ top-57 (runs/ncs_top/top-57.rst) had a whole sign-off: setup -79.6 ps at
 SS (85 endpoints, TNS -1.65 ns), 342 slew pins instead of 735, hold -0.3
 ps on one scan shift path, clock slew over at one station's valid register
 (78.4 ps at TT), 2 lvs shorts and 23 router markers. Its flow is commit
-74725ab. It is not taken, and main's flow is top-53's again. The next run
-should start from two changes of 74725ab: the credit lanes leave the net
-into the port's counter free, which any run that moves placement needs
-(without it the clock stage stopped with ODB-0372 on top-55), and the ECO
-and final stages read their constraints after the parasitics, as the
-global-route sessions do.
+74725ab. It is not taken. Of its changes, the ECO and final stages'
+reading of their constraints after the parasitics is now in main. The other,
+the credit lanes leaving the net into the port's counter free, is not: a
+run that moves placement needs it (without it the clock stage stopped with
+ODB-0372 on top-55).
+
+Runs top-58 to top-60 (runs/ncs_top/) add useful skew to the clock tree:
+the clock stage brings the clock gates of chosen return stations to the
+slowest branch plus an offset (setup.tcl, `clock_skew`), and the ECO's
+clock trim keeps that offset. Only the stations' payload registers move;
+their paths out had at least +167.9 ps on top-53. The ECO and final stages
+now read their constraints after the parasitics. Each run started from
+top-53's placement, which the build repeated to the last digit:
+
+- top-58: 50 ps at port 0's and port 1's east and port 2's west stations.
+  Third global route -94.7 ps (port 3's west station and the return
+  arbiter, neither skewed).
+- top-59: 80 ps at the same three. Third global route **+8.0 ps, TNS 0,
+  no overflow, 204 slew pins**, the first global route of any run with
+  setup met. This is main's flow. Its detailed route and sign-off were not
+  finished when this README was written (runs/ncs_top/top-59.rst).
+- top-60: 80 ps at all eight stations. Third global route -80.4 ps (port
+  0's east station, skewed in both runs) and 5,782 overflow.
+
+The third global route moves the worst path by tens of picoseconds between
+runs that differ only in clock offsets, so these three runs do not rank the
+offsets; top-59 is taken because it alone met setup there.
 
 Closed:
 
@@ -192,15 +213,10 @@ Open:
   from bank 7's response valid through the station's select decode and its
   buffer tree (about 220 to 290 ps from the decode to the collection gate)
   into the east stations of ports 0 and 1. Moving those stations east and
-  limiting the select nets' fanout (top-57) did not shorten that tree. The
-  next step is useful skew: the failing stations' gated clocks later by
-  about 50 ps, taken from the second part of the collection hop, which
-  carries no select logic. Read on top-53's final database and SPEF at SS
-  with the flow's constraints, the paths out of port 0's east station have
-  +167.9 ps, out of port 1's east station +334.7 ps and out of port 2's
-  west station +171.4 ps, against -38.2, -9.8 and -25.2 ps into them.
-  Port 3's west station has only +46.2 ps out, and meets setup into it
-  (+14.0 ps).
+  limiting the select nets' fanout (top-57) did not shorten that tree.
+  Useful skew at three stations met setup at the third global route
+  (top-59, +8.0 ps); whether it holds through the detailed route and
+  sign-off is open.
 - Slew: 735 pins over 0.32 ns at SS on top-53, most of them on the select
   nets. top-57's fanout limit halves them on the flow's view but costs
   setup. Stage 5_6 (optional) leaves 37 pins on top-47's database but
@@ -209,9 +225,12 @@ Open:
   and 1 and east of port 2's station.
 - Flat timing: setup -49.9 ps at SS, 10 bank port bits over their per-bit
   budgets (request inputs and rsp_valid); hold met.
-- The ECO and final stages read their constraints before the parasitics in
-  main's flow. top-57's flow reads them after, as the global-route sessions
-  do; it ran, but its effect was not measured on its own.
+- The ECO and final stages now read their constraints after the
+  parasitics, as the global-route sessions do; the effect of that change
+  alone was not measured.
+- The bench's `reg_ack` check opens its register-reset window at the fourth
+  `reg_clk` edge, one edge before the interface allows (doc/verification.rst,
+  Bench). No run has had an access that finishes at the third edge.
 - The locked planned sizes (26,000 cells for the bank, 32,000 for the top)
   are above the specification's estimates of 20,000 and 16,000, so the size
   check is looser than the specification. It is judged as locked.
