@@ -80,3 +80,4 @@ top-56,4525a9c+,grt (third global route; far stations moved; slew repair at plac
 top-57,4525a9c+,final (gds; whole sign-off FAIL; top-56's flow with a fanout limit of 24 in the flow's repairs; not taken),85.8,-79.6,-1647.7,-0.3,0,23,5593.3,35573,ncs_top/top-57.rst
 top-58,7b5ac7c+,grt (third global route; useful skew of 50 ps at three return stations; ECO and final constraints after the parasitics; not routed),92.3,-94.7,-3373.3,9.1,0,,5542.7,34912,ncs_top/top-58.rst
 top-60,7b5ac7c+,grt (third global route; useful skew of 80 ps at all eight return stations; not routed),92.3,-80.4,-1352.1,9.0,5782,,5481.8,34191,ncs_top/top-60.rst
+top-59,7b5ac7c+,final (useful skew of 80 ps at three return stations; flow view only; sign-off not run),92.3,-31.3,-31.3,3.6,0,19,5484.2,34193,ncs_top/top-59.rst

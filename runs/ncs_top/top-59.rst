@@ -18,6 +18,12 @@ that adds this record (setup.tcl, ``clock_skew``).
             hold          +9.3 ps                  +9.8 ps
             overflow      6,383                    0
             slew pins     303                      204
+   route    markers       19                       19 (143 min on this machine, 8 threads)
+            setup         -60.9 ps                 -48.3 ps
+   5_5_eco  setup         -38.2 ps                 -31.3 ps, after 265 threshold swaps
+   6_final  setup         -38.2 ps, 21 endpoints   -31.3 ps, TNS -0.031 ns: one endpoint
+            hold          +1.6 ps (sign-off, FF)   +3.6 ps (flow view)
+            slew lines    (735 pins at sign-off)   627 in the final stage's report
 
 The third global route met setup for the first time in any run. Its worst
 paths are tile port 2's request valid into an entry gate (+8.0 ps), bank
@@ -43,3 +49,16 @@ At the clock stage the delay buffers, counted down to whole buffers of
 21 ps, gave 61.5 to 76.6 ps over the slowest branch without skew. On these
 routes the skewed gated clocks arrive 75 to 127 ps after the other
 stations', because each delay buffer's routed wire adds to its estimate.
+
+The detailed route left 19 markers, as on top-53: 11 shorts, 7 metal
+spacings and one end-of-line keep-out, all but one on M3 against the supply
+nets, in the station rows (x 78 to 650 um, y 125 to 146 um) and one at x 197
+um, y 7 um. Its iterations left 18,995, 4,593, 4,005, 378, 62, 21, 19 and 19
+violations. On the final stage (flow view at SS) one endpoint fails: bank
+1's response into the enable of port 2's west station gate, -31.3 ps,
+a station with skew. The next worst are +0.4 ps (the configuration valid
+into port 3's ready) and +2.1 ps (bank 0 into port 3's west station data).
+
+Not run on top-59: the sign-off, flat timing, scan-sim, reset-sim, targets
+and the hand-off views. The session ended after the final stage, so every
+figure after the third global route is the flow's own, not sign-off's.

@@ -146,8 +146,11 @@ top-53's placement, which the build repeated to the last digit:
   arbiter, neither skewed).
 - top-59: 80 ps at the same three. Third global route **+8.0 ps, TNS 0,
   no overflow, 204 slew pins**, the first global route of any run with
-  setup met. This is main's flow. Its detailed route and sign-off were not
-  finished when this README was written (runs/ncs_top/top-59.rst).
+  setup met. This is main's flow. Routed (19 markers) and through the
+  threshold ECO and final stage, the flow's own view at SS gives **-31.3 ps
+  on one endpoint** (port 2's west station gate enable, TNS -0.031 ns),
+  against top-53's -38.2 ps on 21 endpoints in the same view; hold +3.6 ps.
+  Its sign-off and scripts were not run (runs/ncs_top/top-59.rst).
 - top-60: 80 ps at all eight stations. Third global route -80.4 ps (port
   0's east station, skewed in both runs) and 5,782 overflow.
 
@@ -215,8 +218,9 @@ Open:
   into the east stations of ports 0 and 1. Moving those stations east and
   limiting the select nets' fanout (top-57) did not shorten that tree.
   Useful skew at three stations met setup at the third global route
-  (top-59, +8.0 ps); whether it holds through the detailed route and
-  sign-off is open.
+  (top-59, +8.0 ps) and left one failing endpoint on the final stage
+  (-31.3 ps in the flow's view, port 2's west station gate enable); its
+  sign-off is not run.
 - Slew: 735 pins over 0.32 ns at SS on top-53, most of them on the select
   nets. top-57's fanout limit halves them on the flow's view but costs
   setup. Stage 5_6 (optional) leaves 37 pins on top-47's database but
