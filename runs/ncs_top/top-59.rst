@@ -21,7 +21,7 @@ that adds this record (setup.tcl, ``clock_skew``).
    route    markers       19                       19 (143 min on this machine, 8 threads)
             setup         -60.9 ps                 -48.3 ps
    5_5_eco  setup         -38.2 ps                 -31.3 ps, after 265 threshold swaps
-   6_final  setup         -38.2 ps, 21 endpoints   -31.3 ps, TNS -0.031 ns: one endpoint
+   6_final  setup         -38.2 ps (sign-off: 21)  -31.3 ps, TNS -0.031 ns: one endpoint
             hold          +1.6 ps (sign-off, FF)   +3.6 ps (flow view)
             slew lines    (735 pins at sign-off)   627 in the final stage's report
 

@@ -149,7 +149,7 @@ top-53's placement, which the build repeated to the last digit:
   setup met. This is main's flow. Routed (19 markers) and through the
   threshold ECO and final stage, the flow's own view at SS gives **-31.3 ps
   on one endpoint** (port 2's west station gate enable, TNS -0.031 ns),
-  against top-53's -38.2 ps on 21 endpoints in the same view; hold +3.6 ps.
+  against top-53's -38.2 ps in that view (21 endpoints at its sign-off); hold +3.6 ps.
   Its sign-off and scripts were not run (runs/ncs_top/top-59.rst).
 - top-60: 80 ps at all eight stations. Third global route -80.4 ps (port
   0's east station, skewed in both runs) and 5,782 overflow.
