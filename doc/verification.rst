@@ -616,6 +616,25 @@ short) and a left-out flop (the count is one short), and a control register
 without its reset (``edge0_ready`` unknown in every sample). The scan run is
 zero-delay and says nothing of shift-mode timing, which sign-off checks.
 
+Metal spacing over the whole layout
+-----------------------------------
+
+Sign-off's drc reads 36 windows of 10 um, or a fifth of the die if that is
+more, on a die of either level, and the flow's KLayout deck passes a gap
+under 18 nm on M1, M2 or M3 when one of its edges is 36 nm long or shorter
+(a wire end facing a supply via's landing, for example). ``make
+metal-spacing`` (scripts/metal_spacing.py) therefore reads each level's
+final GDS whole, with the banks' layout in place at the top, and lists every
+pair of M1, M2 or M3 edges closer than 18 nm, the smallest spacing that the
+kit's M1.S, M2.S and M3.S rules allow for any edge length. The wider
+spacings that those rules ask of short edges are not measured. Any gap
+fails the run, and so does a missing file, layer or top cell.
+
+The script was seen to fail on bad inputs. Its self-test, which CI runs,
+draws a wire end 15 nm from a strap, two corners 12 nm apart and a legal
+18 nm pair on each layer, and expects exactly the first two. With its M3
+floor lowered to 14 nm it loses the 15 nm gap and fails.
+
 Not checked
 -----------
 

@@ -20,3 +20,14 @@ pin_order_bank_db ?= $(BUILD)/ncs_bank/6_final.odb
 pin-order:
 	python3 scripts/pin_order.py --top $(pin_order_top_db) --bank $(pin_order_bank_db) \
 	  --budgets signoff/ncs_bank_budgets.toml --pin-order doc/pin_order.rst --bank-budgets doc/bank_budgets.rst
+
+# METAL SPACING OVER THE WHOLE LAYOUT
+# Sign-off's drc reads windows of a die this size, and the flow's deck lets
+# gaps at short edges through, so every M1 to M3 gap of both GDS files is
+# measured here.
+spacing_gds ?= $(BUILD)/ncs_bank/6_final.gds $(BUILD)/ncs_top/6_final.gds
+
+.PHONY: metal-spacing
+
+metal-spacing:
+	python3 scripts/metal_spacing.py $(spacing_gds) --threads $(THREADS) --report $(BUILD)/checks/metal_spacing.txt

@@ -2,10 +2,11 @@
 # The top runs on its own pinned thread count, whatever THREADS says.
 top_threads ?= 4
 top_route_threads ?= 8
-# Iterations of the detailed router. The top's passes are bounded, and the
-# markers that are left go to sign-off. Iterations after the fifth took 4 to
-# 6 minutes each on top-26.
-top_route_iterations ?= 7
+# Last iteration of the detailed router, which stops sooner once no marker
+# is left. Iterations 3 to 24 repair around the markers at rising costs,
+# except 17, which routes every net again. Iteration 25 is the next such
+# pass over the whole design, so the bound stops ahead of it.
+top_route_iterations ?= 24
 # Stage 5_6 routes the whole design again, as the first route does.
 top_eco_route_iterations ?= $(top_route_iterations)
 top_period_ps ?= 943.4

@@ -81,3 +81,5 @@ top-57,4525a9c+,final (gds; whole sign-off FAIL; top-56's flow with a fanout lim
 top-58,7b5ac7c+,grt (third global route; useful skew of 50 ps at three return stations; ECO and final constraints after the parasitics; not routed),92.3,-94.7,-3373.3,9.1,0,,5542.7,34912,ncs_top/top-58.rst
 top-60,7b5ac7c+,grt (third global route; useful skew of 80 ps at all eight return stations; not routed),92.3,-80.4,-1352.1,9.0,5782,,5481.8,34191,ncs_top/top-60.rst
 top-59,7b5ac7c+,final (useful skew of 80 ps at three return stations; flow view only; sign-off not run),92.3,-31.3,-31.3,3.6,0,19,5484.2,34193,ncs_top/top-59.rst
+bank-22,1352a24,final (make bank-gds on a new machine; SIGNOFF PASS; bank-18's figures again),36.0,6.4,0.0,9.8,0,0,2935.3,14530,ncs_top/top-61.rst
+top-61,1352a24+,final (router bounded at iteration 24 and clean at 16; whole sign-off FAIL on stale routing and lvs rows only; setup and slew open),92.3,-31.3,-31.3,2.7,0,0,5484.2,34193,ncs_top/top-61.rst

@@ -15,6 +15,7 @@ GROUPS = [
         ("top function", ["signoff", "run", "signoff/ncs_top.toml", "--only", FUNCTION,
                           "--out", "build/signoff/ci_top_function", "-j", "4"]),
         ("four-state reset simulation", ["make", "reset-sim"]),
+        ("metal spacing self-test", ["python3", "scripts/metal_spacing.py", "--self-test"]),
     ],
     [
         ("bank function", ["signoff", "run", "signoff/ncs_bank.toml", "--only", FUNCTION,

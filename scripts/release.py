@@ -26,6 +26,7 @@ def steps(build, threads):
         ("scan simulation", make + ["scan-sim"], "make", ["top flow"]),
         ("reset simulation", make + ["reset-sim"], "make", ["top flow"]),
         ("targets", make + ["targets"], "make", ["top flow"]),
+        ("metal spacing", make + ["metal-spacing"], "make", ["top flow"]),
         ("hand-off views", make + ["handoff"], "make", ["bank views", "top flow"]),
     ]
 
