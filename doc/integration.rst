@@ -269,25 +269,31 @@ and resources).
 Open items
 ----------
 
-The top's checks stand as follows in release 1.0 and in the whole sign-off
-after it, ``make signoff`` on commit 4525a9c (run top-53, the layout of
-top-52, with the same ports, pins and constraints). Each open row of top-53
-is also in the sign-off's pending list.
+The top's checks stand as follows in release 1.0 and in run top-61, the
+build and sign-off of commit d3516f4, which has the same ports, pins and
+constraints. Each open row of top-61 is also in the sign-off's pending list.
 
 ==================  ================  ================================  ==================================
-check               limit             release 1.0 (top-47)              top-53 (top-52's layout)
+check               limit             release 1.0 (top-47)              top-61
 ==================  ================  ================================  ==================================
-setup slack at SS   at least 0        -80.5 ps, 33 endpoints            -38.2 ps, 21 endpoints
-hold slack          at least 0        -5.5 ps at FF, 8 endpoints        met at each corner, +1.6 ps
-port skew           47.2 ps           met at each corner, 16.6 ps       met at each corner, 20.9 ps
-                                      at FF                             at FF
-clock slew at TT    60 ps             met, 58.2 ps                      met, 57.2 ps
-slew at SS          320 ps            687 pins over, 487 ps             735 pins over, 562 ps
-drop, VDD and VSS   2%                1.77% and 1.63%                   1.85% and 1.63%
-router markers      none              13                                19
-LVS                 clean             2 shorts                          2 shorts
-DRC                 clean             passed                            passed
+setup slack at SS   at least 0        -80.5 ps, 33 endpoints            -31.3 ps, 1 endpoint
+hold slack          at least 0        -5.5 ps at FF, 8 endpoints        met at each corner, +2.7 ps
+port skew           47.2 ps           met at each corner, 16.6 ps       met at each corner, 22.1 ps
+                                      at FF                             at worst
+clock slew at TT    60 ps             met, 58.2 ps                      met, 54.1 ps
+slew at SS          320 ps            687 pins over, 487 ps             624 pins over, 534 ps
+capacitance         Liberty limits    met                               1 pin over, 23.97 fF
+drop, VDD and VSS   2%                1.77% and 1.63%                   1.90% and 1.63%
+router markers      none              13                                none
+LVS                 clean             2 shorts                          clean
+DRC                 clean             passed on its windows             passed on its windows
+M1 to M3 spacing    18 nm             not measured                      no gap under 18 nm in the whole
+                                                                        GDS
 ==================  ================  ================================  ==================================
+
+Sign-off's DRC reads a fifth of either die in windows, so the M1 to M3
+spacing is measured over the whole GDS by ``make metal-spacing``. Release
+1.0's GDS was not measured that way, and it holds the router's 13 markers.
 
 What remains open for the integrator:
 
@@ -295,18 +301,16 @@ What remains open for the integrator:
   valid into the return stations' clock gates (TNS -0.43 ns), and hold
   missed by 5.5 ps at FF on tile port 2's data inputs, so a tile decoder
   that holds its request data less than that after the clock edge at its
-  own register would fail. On top-53 hold is met and the worst setup paths
-  run from bank 7's response valid into port 0's east station (TNS -0.33
-  ns).
-- Slew at SS. A slew repair on the routed database is in the flow as an
-  option, but its new routes lose setup, so it has not been through
-  sign-off.
-- Routing markers and LVS shorts at the port 0 and port 1 stations' rows
-  and at port 2's east station.
+  own register would fail. On top-61 hold is met and one path fails setup,
+  bank 1's response valid into the enable of port 2's west station clock
+  gate.
+- Slew at SS, and one pin over its capacitance limit on top-61. A slew
+  repair on the routed database is in the flow as an option, but its new
+  routes lose setup, so it has not been through sign-off.
 - Flat timing of both levels missed setup by 92.2 ps at SS and hold by
-  3.8 ps at FF, and 17 bank port bits were over their per-bit budgets
-  (mostly the response valid and the request inputs). On top-53 it missed
-  setup by 49.9 ps, met hold (+4.8 ps at FF), and 10 bits were over.
+  3.8 ps at FF in release 1.0, and 17 bank port bits were over their
+  per-bit budgets. On top-61 it misses setup by 42.9 ps, meets hold (+2.8
+  ps at FF), and 16 bits are over, 14 of them bank 7's request inputs.
 - No port group's insertion delay has been measured on its own.
 - The hand-off views of release 1.0 come from that run's databases, which
   are not signed off at the top.

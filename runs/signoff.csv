@@ -26,11 +26,11 @@ ncs_top,core_area_um2,128318
 ncs_top,die_area_um2,130594
 ncs_top,excepted_endpoints,1853
 ncs_top,exceptions,41
-ncs_top,hold_slack_ns,0.001573
+ncs_top,hold_slack_ns,0.002739
 ncs_top,max_delays_ns,0.9434
 ncs_top,period_ns,0.9434
-ncs_top,power_mw,209.412
-ncs_top,setup_slack_ns,-0.038185
+ncs_top,power_mw,209.279
+ncs_top,setup_slack_ns,-0.031256
 ncs_top,synth_cells,18723
 ncs_top,timed_endpoints,34020
 ncs_top,wire_length_um,1.68234e+06

@@ -10,7 +10,7 @@ two 256x128 SRAM macros.
 
 ![Routed top level](doc/images/ncs_top.png)
 
-*The routed top level's GDS (run top-53, `make signoff` on commit 4525a9c, the layout of run top-52): the eight bank partitions in one
+*The routed top level's GDS (run top-61, commit d3516f4): the eight bank partitions in one
 row under the north band, with the buses on M6 and M7 over them. The same
 layout with its units and the share of M6 tracks that the global route gives
 the buses is doc/images/ncs_top_lanes.png, and 8 x 4 um of bank 3's pin row
@@ -28,21 +28,22 @@ includes an SRAM path is an estimate.
 |---|---|---|---|
 | uncontended read | at most 9 cycles | 8 cycles over every port, bank and space alone; every read of the sweep over all eight banks and of the review's line-word pattern within 9 | bench `latency`, commit 0a36807 |
 | sustained workload | at least 3.2 accesses per cycle, half updates | 3.858 per cycle, 50.01% updates at depth 6; 3.669 at depth 4 | bench `workload` and `make workload-depth4`, commit 0a36807 |
-| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, none pending, on the per-bit port budgets, with bank-18's figures to the last digit | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst (run bank-21) |
-| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS, hold +9.8 ps at FF, both modes | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst (run bank-21) |
-| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -38.2 ps at SS (21 of 16,028 endpoints, TNS -0.33 ns: bank 7's response into port 0's east station); hold met at every corner (+1.6 ps). Not met. Flat timing: setup -49.9 ps at SS (71 endpoints), hold met (+4.8 ps at FF), 10 bank port bits over their per-bit budgets | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst, layout of run top-52 |
-| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches 20.9 ps apart after the tree; sign-off: port skew 0.0209 ns at FF (0 of 2,261 port registers over), met at every corner; clock slew 57.2 ps at worst, 0 of 5,340 pins over. Met. | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
-| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 25 checks passed (drc, ir, clocks and levels among them); slack (setup), electrical (735 pins over the slew limit at SS), lvs (2 shorts) and routing (19 markers) open, each in signoff/pending with its figure; record failed only because setup improved on the recorded figure | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| bank sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, on the per-bit port budgets, with bank-18's figures to the last digit | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 (run bank-22) |
+| core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS, hold +9.8 ps at FF, both modes | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 (run bank-22) |
+| core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -31.3 ps at SS (1 of 16,028 endpoints: bank 1's response valid into the enable of port 2's west station clock gate); hold met at every corner (+2.7 ps). Not met. Flat timing: setup -42.9 ps at SS (12 endpoints), hold met (+2.8 ps at FF), 16 bank port bits over their per-bit budgets | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches balanced, except three return stations' gates made about 80 ps late on purpose (useful skew); sign-off: port skew 0.0221 ns at worst, 0 of 2,261 port registers over at every corner; clock slew 54.1 ps at worst, 0 of 5,340 pins over. Met. | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 26 checks passed (routing, drc, ir, clocks and levels among them); routing and lvs failed only on their pending rows, under which nothing failed, and the rows are removed; slack (setup) and electrical (624 pins over the slew limit at SS, one over its capacitance limit) open, each in signoff/pending with its figure | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| metal spacing, whole layout | no two M1, M2 or M3 edges closer than the kit's 18 nm | none at either level (`make metal-spacing`, PASS); sign-off's drc reads only windows of these dies | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
 | partition utilization | 54% | 53.9% at the floorplan, 57.0% routed | run bank-18 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-26 to top-40 |
-| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
-| SLVT share | at most 28% of cells | bank 24.7%, top 5.3%, store 20.3% (`make targets`) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
-| static IR drop, bank | 1% of the 3% | 0.263% on VDD, 0.259% on VSS at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst (run bank-21) |
-| static IR drop, top | 2% of the 3% | 1.85% on VDD, 1.63% on VSS, the macros at the specification's figures, so an estimate. Met. | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
-| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,788 flops (`make scan-sim`, PASS) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
-| control outputs after reset | never unknown | none of 15 unknown over 3,820 samples each (`make reset-sim`, PASS) | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| pin sides | tile ports north over their banks, edge handoff south, register port west | all 1,694 top pins and all 823 bank pins on their edges (`make targets`, 13 of 13 targets) | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| SLVT share | at most 28% of cells | bank 24.7%, top 5.0%, store 20.2% (`make targets`) | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| static IR drop, bank | 1% of the 3% | 0.263% on VDD, 0.259% on VSS at 21.5 mW of workload power, an estimate because the macros' power is the specification's figure | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 (run bank-22) |
+| static IR drop, top | 2% of the 3% | 1.90% on VDD, 1.63% on VSS, the macros at the specification's figures, so an estimate. Met. | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| scan chains | every flop in a chain | bank 4 chains, 4,931 flops; top 8 chains through the banks, 44,788 flops (`make scan-sim`, PASS) | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| control outputs after reset | never unknown | none of 15 unknown over 3,820 samples each (`make reset-sim`, PASS) | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
 | bank cells | about 20,000 (estimate) | 12,596 synthesized, 14,530 routed, at depth 6 | run bank-18 |
-| top cells | about 16,000 of its own (estimate) | 18,723 synthesized; 34,442 in the final database, taps and fillers left out | `make signoff` on commit 4525a9c, runs/ncs_top/top-53.rst |
+| top cells | about 16,000 of its own (estimate) | 18,723 synthesized; 34,193 in the final database, taps and fillers left out | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
 | mutants | 85% of 30 and 70% of 20 | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20 | `signoff run --only mutants` on commit 0a36807 (top) and the bank sign-off of bank-18 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (top 478 lines, 192 branches) | `signoff run --only coverage`, commit 0a36807; bank sign-off of bank-18 |
 
@@ -71,8 +72,7 @@ not taken (the plan, section "Request relays").
 
 Release 1.0 is commit 2c94bdf. `make signoff THREADS=8` ran on a fresh
 clone of it with an empty build folder in 167 minutes
-(runs/release-1.0.rst), and the table above comes from that run. The store
-is **not signed off**:
+(runs/release-1.0.rst). The store is **not signed off**:
 
 - The bank partition is signed off: SIGNOFF PASS, 29 checks passed.
 - The top gives SIGNOFF FAIL with 25 checks passed. Setup misses by 80.5 ps
@@ -98,16 +98,25 @@ PASS, and the script is corrected in cdda503.
 ## Status
 
 The RTL is frozen at commit 69b17ff (the conflict stage). The figures in the
-table come from `make signoff` on a fresh clone of commit 4525a9c, run on a
-new machine (run top-53, runs/ncs_top/top-53.rst). Its top is the layout of
-run top-52 (runs/ncs_top/top-52.rst), and its bank is bank-18's, which
-both flows gave again to the last digit. Main's top flow has changed since
-(useful skew, below), so a build of main gives top-59, not top-53. Against release 1.0 (commit 2c94bdf, top-47's layout) it improves setup
-from -80.5 to -38.2 ps at SS, meets hold, and brings flat timing from
--92.2 to -49.9 ps with hold met and 10 bank port bits over budget instead
-of 17. Slew (735 pins), lvs (2 shorts) and routing (19 markers) are open.
+table come from run top-61 (runs/ncs_top/top-61.rst): `make bank-gds`,
+`make bank-views` and `make top-gds` of commit d3516f4 on a new machine,
+then both sign-offs, flat timing, the scan and reset simulations, the
+targets and the metal spacing check on that build. The hand-off views were
+not written. Its bank is bank-18's again (bank-22, SIGNOFF PASS), and its
+top is top-59's flow (useful skew, below) with the detailed router bounded
+at iteration 24. A build of main gives top-61.
 
-Runs top-54 to top-57 tried three changes on top of that flow, each judged
+The detailed router runs until no marker is left, which it reached at
+iteration 16 on top-61. Sign-off's drc reads only windows of a die this
+size, and its deck lets a gap at an edge of 36 nm or less through, so `make
+metal-spacing` (scripts/metal_spacing.py) reads each level's whole GDS for
+M1, M2 and M3 gaps under 18 nm. It finds none at either level, and it is a
+step of `make signoff`. At sign-off routing and lvs pass, setup misses by
+31.3 ps on one endpoint (top-53: 38.2 ps on 21), and slew is over on 624
+pins (top-53: 735). One pin is over its capacitance limit (23.97 fF against
+23.04), which top-53 met.
+
+Runs top-54 to top-57 tried three changes on top of top-53's flow, each judged
 at the third global route:
 
 - top-54: slew repaired at placement for the platform's average signal wire
@@ -146,11 +155,10 @@ top-53's placement, which the build repeated to the last digit:
   arbiter, neither skewed).
 - top-59: 80 ps at the same three. Third global route **+8.0 ps, TNS 0,
   no overflow, 204 slew pins**, the first global route of any run with
-  setup met. This is main's flow. Routed (19 markers) and through the
-  threshold ECO and final stage, the flow's own view at SS gives **-31.3 ps
-  on one endpoint** (port 2's west station gate enable, TNS -0.031 ns),
-  against top-53's -38.2 ps in that view (21 endpoints at its sign-off); hold +3.6 ps.
-  Its sign-off and scripts were not run (runs/ncs_top/top-59.rst).
+  setup met. Routed with 19 markers left at iteration 7, and through the
+  threshold ECO and final stage, the flow's own view at SS gave -31.3 ps
+  on one endpoint (port 2's west station gate enable). top-61 is this flow
+  routed to no marker, and its sign-off gives the same endpoint and slack.
 - top-60: 80 ps at all eight stations. Third global route -80.4 ps (port
   0's east station, skewed in both runs) and 5,782 overflow.
 
@@ -189,7 +197,10 @@ Closed:
 - IR drop: met in release 1.0 (1.77% on VDD, 1.63% on VSS) and on top-46,
   with the narrow M8 straps where the analysis feeds the banks' pins
   (top-37: 3.47%).
-- DRC: passed in release 1.0 and on top-46 (258 rules).
+- Routing and lvs: no router marker and no lvs short on top-61, and no M1,
+  M2 or M3 gap under 18 nm in either whole GDS (`make metal-spacing`).
+  Sign-off's drc passed on its windows (264 of the top's 1,320, with seed 0
+  and with seed 2).
 - Credit lanes: every bank credit to a port beyond the bank's own pair runs
   on a planned M6 lane (top-47), and no credit path fails in release 1.0.
 - Levels: the top's levels check passes with the bank signed off in the
@@ -211,27 +222,31 @@ Closed:
 Open:
 
 - The top is not signed off, so the store as a whole is not signed off.
-  Each open check is in signoff/pending with top-53's figure.
-- Setup: -38.2 ps at SS on top-53 (21 endpoints). Every failing path runs
-  from bank 7's response valid through the station's select decode and its
-  buffer tree (about 220 to 290 ps from the decode to the collection gate)
-  into the east stations of ports 0 and 1. Moving those stations east and
-  limiting the select nets' fanout (top-57) did not shorten that tree.
-  Useful skew at three stations met setup at the third global route
-  (top-59, +8.0 ps) and left one failing endpoint on the final stage
-  (-31.3 ps in the flow's view, port 2's west station gate enable); its
-  sign-off is not run.
-- Slew: 735 pins over 0.32 ns at SS on top-53, most of them on the select
-  nets. top-57's fanout limit halves them on the flow's view but costs
-  setup. Stage 5_6 (optional) leaves 37 pins on top-47's database but
-  loses setup in its new routes.
-- Routing 19 markers and lvs 2 shorts, at the stations' rows of ports 0
-  and 1 and east of port 2's station.
-- Flat timing: setup -49.9 ps at SS, 10 bank port bits over their per-bit
-  budgets (request inputs and rsp_valid); hold met.
-- The ECO and final stages now read their constraints after the
-  parasitics, as the global-route sessions do; the effect of that change
-  alone was not measured.
+  Each open check is in signoff/pending with top-61's figure.
+- Setup: -31.3 ps at SS on top-61, on one endpoint: bank 1's response
+  valid into the enable of port 2's west station clock gate, a station with
+  80 ps of useful skew. On top-53 every failing path ran from bank 7's
+  response valid through a station's select decode and its buffer tree
+  (about 220 to 290 ps) into the east stations of ports 0 and 1.
+- Slew: 624 pins over 0.32 ns at SS on top-61 (735 on top-53), most of them
+  on the return stations' select nets on top-53's evidence. top-57's fanout
+  limit halves them on the flow's view but costs setup. Stage 5_6
+  (optional) leaves 37 pins on top-47's database but loses setup in its new
+  routes. Capacitance: one pin over on top-61 (u_port1/_1929_/Y, 23.97 fF
+  against 23.04 fF).
+- Flat timing: setup -42.9 ps at SS (12 endpoints), 16 bank port bits over
+  their per-bit budgets (14 of bank 7's request inputs late, and bank 1's
+  rsp_valid and one request bit); hold met (+2.8 ps at FF).
+- Sign-off's drc reads windows of either die, and the flow's KLayout deck
+  passes gaps at short edges, so `make metal-spacing` stands in for its
+  M1 to M3 spacing rules, as the 'tool:' rows of signoff/pending say. It
+  measures only the 18 nm floor, not the wider spacings that those rules
+  ask of short edges.
+- The ECO and final stages read their constraints after the parasitics,
+  as the global-route sessions do; the effect of that change alone was not
+  measured.
+- The hand-off views were not written from top-61; those of release 1.0
+  come from top-47.
 - The bench's `reg_ack` check opens its register-reset window at the fourth
   `reg_clk` edge, one edge before the interface allows (doc/verification.rst,
   Bench). No run has had an access that finishes at the third edge.
@@ -258,6 +273,7 @@ netlist, and scripts/check_floorplan.py on the placed bank.
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing` | both levels flat in sta at SS and FF, with every bank copy's parasitics and budgets |
 | `make targets`, `make pin-order` | the targets that `signoff` does not measure; the pin order and budget documents |
+| `make metal-spacing` | every M1, M2 and M3 gap under 18 nm in both levels' whole GDS |
 | `make bank-port-times` | the routed bank's own time on every port bit at SS and FF, for the per-bit budgets of scripts/budgets.py |
 | `make top-pictures` | the routed top's picture with the M6 bus lanes, and one bank's pin row, into doc/images |
 | `make handoff THREADS=8` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
@@ -278,7 +294,8 @@ The project needs these installed tools, and uses them where they lie:
 - OpenROAD and OpenSTA, Yosys (with read_slang), Verilator, KLayout, and the
   ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 - Icarus Verilog for `make reset-sim`, rumur for `make model`, and Python 3
-  with its standard library.
+  with its standard library and KLayout's `klayout.db` module (`make
+  metal-spacing`; CI installs it from PyPI where it is missing).
 
 ## Layout of the repository
 
