@@ -89,10 +89,14 @@ project's scripts:
 
 The verdict was SIGNOFF FAIL with 26 checks passed. routing and lvs failed
 only on their pending rows, under which nothing failed any more, and the
-rows are removed. slack and electrical stay open. The one failing setup
+rows are removed. Run again with that pending list, on the same build,
+sign-off gives SIGNOFF OPEN with 28 checks passed: slack and electrical
+stay open, and drc notes that nothing fails under its 'tool:' row. The one failing setup
 endpoint is bank 1's response valid into the enable of port 2's west
 station clock gate, a station with 80 ps of useful skew, as the flow's own
 view of top-59 gave. The capacitance miss is new: one driver of port 1's
 logic at 23.97 fF.
 
-Not run on top-61: the hand-off views.
+Not run on top-61: the hand-off views. The spacing check has not read a
+GDS that holds router markers: top-59's went with its machine. It was seen
+to fail on its self-test's drawn gaps (scripts/metal_spacing.py).

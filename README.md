@@ -32,7 +32,7 @@ includes an SRAM path is an estimate.
 | core clock, bank, routed | 943.4 ps at SS with OCV; hold at FF | setup +5.3 ps at SS, hold +9.8 ps at FF, both modes | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 (run bank-22) |
 | core clock, top, routed | 943.4 ps at SS with OCV; hold at FF | setup -31.3 ps at SS (1 of 16,028 endpoints: bank 1's response valid into the enable of port 2's west station clock gate); hold met at every corner (+2.7 ps). Not met. Flat timing: setup -42.9 ps at SS (12 endpoints), hold met (+2.8 ps at FF), 16 bank port bits over their per-bit budgets | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
 | top clock tree | branches balanced to the banks' insertion delay; port registers within 0.047 ns of their mean; clock slew at most 60 ps at TT | branches balanced, except three return stations' gates made about 80 ps late on purpose (useful skew); sign-off: port skew 0.0221 ns at worst, 0 of 2,261 port registers over at every corner; clock slew 54.1 ps at worst, 0 of 5,340 pins over. Met. | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
-| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL, 26 checks passed (routing, drc, ir, clocks and levels among them); routing and lvs failed only on their pending rows, under which nothing failed, and the rows are removed; slack (setup) and electrical (624 pins over the slew limit at SS, one over its capacitance limit) open, each in signoff/pending with its figure | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
+| top sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN, 28 checks passed (routing, lvs, drc, ir, clocks and levels among them); slack (setup) and electrical (624 pins over the slew limit at SS, one over its capacitance limit) open, each in signoff/pending with its figure; drc passed on 264 of the die's 1,320 windows, and `make metal-spacing` stands in for the whole GDS | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4, verdict with the pending list of commit 78a3c7b |
 | metal spacing, whole layout | no two M1, M2 or M3 edges closer than the kit's 18 nm | none at either level (`make metal-spacing`, PASS); sign-off's drc reads only windows of these dies | run top-61 (runs/ncs_top/top-61.rst), build and sign-off of commit d3516f4 |
 | partition utilization | 54% | 53.9% at the floorplan, 57.0% routed | run bank-18 |
 | outline | strip about 6:1, channels at most 12 um | 877.8 x 148.8 um (5.90 to 1), seven channels of 11.664 um | runs top-26 to top-40 |
@@ -216,8 +216,8 @@ Closed:
   (top-45: 39 markers, top-46: 21).
 - doc/pin_order.rst and doc/bank_budgets.rst generated from the routed
   databases (`make pin-order`).
-- CI runs coverage and the four-state reset simulation; green in a clean
-  clone with an empty HOME.
+- CI runs coverage, the four-state reset simulation and the metal spacing
+  check's self-test; green in a clean clone with an empty HOME.
 
 Open:
 
@@ -258,9 +258,10 @@ Open:
 
 The test command is `make check`, which CI runs through `.ci/run`. It runs,
 side by side: `signoff run --only lock,design,bench,mutants,coverage` at both
-levels, the four-state reset simulation, the bank's flow through placement,
-`signoff run --early` on the placed bank and on the top's synthesized
-netlist, and scripts/check_floorplan.py on the placed bank.
+levels, the four-state reset simulation, the self-test of the metal
+spacing check, the bank's flow through placement, `signoff run --early` on
+the placed bank and on the top's synthesized netlist, and
+scripts/check_floorplan.py on the placed bank.
 
 | command | what it does |
 |---|---|
