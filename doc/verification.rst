@@ -633,7 +633,9 @@ fails the run, and so does a missing file, layer or top cell.
 The script was seen to fail on bad inputs. Its self-test, which CI runs,
 draws a wire end 15 nm from a strap, two corners 12 nm apart and a legal
 18 nm pair on each layer, and expects exactly the first two. With its M3
-floor lowered to 14 nm it loses the 15 nm gap and fails.
+floor lowered to 14 nm it loses the 15 nm gap and fails. On a top routed
+with the detailed router stopped at iteration 7 it finds six M3 gaps of 8
+to 14 nm, each at one of the router's M3 spacing markers (run top-61).
 
 Not checked
 -----------

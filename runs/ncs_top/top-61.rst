@@ -97,6 +97,31 @@ station clock gate, a station with 80 ps of useful skew, as the flow's own
 view of top-59 gave. The capacitance miss is new: one driver of port 1's
 logic at 23.97 fF.
 
-Not run on top-61: the hand-off views. The spacing check has not read a
-GDS that holds router markers: top-59's went with its machine. It was seen
-to fail on its self-test's drawn gaps (scripts/metal_spacing.py).
+To see the check fail on the fault itself, the route stage of this build
+was run again in a scratch folder with the old bound (``ROUTE_ITERATIONS=7``,
+8 threads, from the same 5_3_grt.odb). It left the same 19 markers in the
+same places as the main run's iteration 7, and a GDS streamed from its
+database (no fillers, which have no M3) gives:
+
+.. code-block:: text
+
+   M1.S.1  under 18 nm: 0
+   M2.S.1  under 18 nm: 0
+   M3.S.1  under 18 nm: 6
+     (77.940, 145.824) um  14.0 nm
+     (131.868, 130.656) um  14.0 nm
+     (196.596, 7.044) um  14.0 nm
+     (315.347, 132.823) um  10.0 nm
+     (337.212, 140.916) um  14.0 nm
+     (348.044, 132.283) um  8.0 nm
+   METAL SPACING FAIL (6 gaps)
+
+Each lies at one of the router's six M3 spacing markers. Of the other 13
+markers, 11 were M3 shorts, where the two nets' metal merges and leaves no
+gap (sign-off's lvs and routing checks report those), one an end-of-line
+keep-out beside the gap at x 337 um, and one an M2 spacing at (560.72,
+125.32) um whose gap is 30 nm. That gap is above the 18 nm floor that the
+check measures. The kit's wider spacings for short edges, which the check
+does not measure, may apply to it.
+
+Not run on top-61: the hand-off views.
