@@ -83,3 +83,4 @@ top-60,7b5ac7c+,grt (third global route; useful skew of 80 ps at all eight retur
 top-59,7b5ac7c+,final (useful skew of 80 ps at three return stations; flow view only; sign-off not run),92.3,-31.3,-31.3,3.6,0,19,5484.2,34193,ncs_top/top-59.rst
 bank-22,1352a24,final (make bank-gds on a new machine; SIGNOFF PASS; bank-18's figures again),36.0,6.4,0.0,9.8,0,0,2935.3,14530,ncs_top/top-61.rst
 top-61,1352a24+,final (router bounded at iteration 24 and clean at 16; whole sign-off FAIL on stale routing and lvs rows only; setup and slew open),92.3,-31.3,-31.3,2.7,0,0,5484.2,34193,ncs_top/top-61.rst
+top-62,0d7f0ee,route (clean clone on 8 cores and 24 GB: stopped for memory in iteration 8 at 8 and at 4 route threads; not finished),92.3,8.0,0.0,,0,19,,,ncs_top/top-62.rst

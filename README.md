@@ -298,6 +298,13 @@ The project needs these installed tools, and uses them where they lie:
   with its standard library and KLayout's `klayout.db` module (`make
   metal-spacing`; CI installs it from PyPI where it is missing).
 
+Memory: `make top-gds`, and with it `make signoff`, needs a machine with
+at least 32 GB. The top's detailed route, at its pinned 8 threads, reports
+a peak of 26,322 MB (the `peak` of its DRT-0267 lines, run top-61), reached
+in iteration 8, its first pass on larger tiles; 4 route threads need as
+much. The bank's detailed route peaks at 11,594 MB (run bank-22). The peaks
+of the other steps were not recorded.
+
 ## Layout of the repository
 
 | folder | contents |
